@@ -88,11 +88,13 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$axi -max [expr {0.5 * $axi_period}] [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
 # rst_n is asynchronous and meets a two-flop synchronizer, so its arrival only
-# needs a bound and it has no hold requirement
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+# needs a bound and it has no hold requirement. The bound is two periods
+# because the arrival counts the input delay from the mean clock arrival at
+# the registers, while the bound ignores the capturing clock's latency.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $clk_period}]
 # no hold check on rst_n, for the same reason
 set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n likewise meets a two-flop synchronizer on axi_clk
-set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] $axi_period
+set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] [expr {2 * $axi_period}]
 # no hold check on axi_rst_n, for the same reason
 set_false_path -hold -from [get_ports axi_rst_n]

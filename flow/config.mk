@@ -62,6 +62,9 @@ PLACE_DENSITY ?= 0.70
 SETUP_MARGIN ?= 0.05
 ROUTING_LAYERS ?= Metal2-Metal5
 LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+CLOCK_GATE_SPAN ?= 400
+CLOCK_GATE_MIN ?= 32
+SCAN_COLUMN ?= 20
 
 # clock tree
 CTS_ROOT_BUFFER ?= sg13g2_buf_16
@@ -73,3 +76,17 @@ CTS_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 SRAM_CLOCK_LEAD ?= 0.5
 SRAM_CLOCK_SPACING ?= 300
 HOLD_MARGIN ?= 0.05
+
+# routing
+ANTENNA_CELL ?= sg13g2_antennanp
+FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# views
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# the project's own sign-off scripts
+SRAM_NEIGHBOURHOOD ?= 200
+SRAM_LEAD_TOLERANCE ?= 0.2

@@ -41,6 +41,159 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each unit has one clock gate, but its registers spread along the band. A
+# gate is cloned for every CLOCK_GATE_SPAN of its registers' x range, and
+# each copy sits among its own registers, so the tree below a gate stays
+# short and the branches stay alike.
+set clones 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+        if {[llength $group] >= $::env(CLOCK_GATE_MIN) &&
+            [microns [expr {[lindex $sink 0] - [lindex $group 0 0]}]] > $::env(CLOCK_GATE_SPAN)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+    }
+    if {[llength $groups] && [llength $group] < $::env(CLOCK_GATE_MIN)} {
+        set groups [lreplace $groups end end [concat [lindex $groups end] $group]]
+    } else {
+        lappend groups $group
+    }
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$output getName]_$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 0]
+            incr sum_y [lindex $sink 1]
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "$clones clock gate copies added"
+
+# clock port that drives a register, through buffers and gates
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set bterms [$net getBTerms]] eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set pin [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+            set net [[$driver findITerm $pin] getNet]
+        }
+    }
+    return [[lindex $bterms 0] getName]
+}
+
+# Scan chains, stitched by placement: the clk flops are split by x into
+# chains 0 to 6 and run in columns of SCAN_COLUMN um, up one and down the
+# next; chain 7 holds the axi_clk flops. No chain may end on the first stage
+# of a synchronizer, whose output would then leave the block unsynchronized.
+set flops [dict create clk {} axi_clk {}]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    dict lappend flops [clock_source $inst] [list $x $y $inst]
+}
+set clk_flops [lsort -integer -index 0 [dict get $flops clk]]
+set chains {}
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $clk_flops] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $clk_flops] / $core_chains - 1}]
+    lappend chains clk [lrange $clk_flops $first $last]
+}
+lappend chains axi_clk [dict get $flops axi_clk]
+set column [dbu $::env(SCAN_COLUMN)]
+set chain 0
+file mkdir $build/place
+set listing [open $build/place/scan_chains.txt w]
+foreach {clock members} $chains {
+    set x0 [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+    set keyed {}
+    foreach member $members {
+        lassign $member x y inst
+        set strip [expr {($x - $x0) / $column}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
+    }
+    set order [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $member 2}]
+    while {[string match {u_reset_sync_*.stage\[0\]*} [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set port [$block findBTerm scan_in\[$chain\]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] input_scan_in_$chain]
+    [$buffer findITerm A] connect [$port getNet]
+    set feed [odb::dbNet_create $block scan_in_${chain}_buffered]
+    [$buffer findITerm X] connect $feed
+    lassign [$port getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set position 0
+    foreach inst $order {
+        set data [$inst findITerm SCD]
+        $data disconnect
+        $data connect $feed
+        set feed [[$inst findITerm Q] getNet]
+        puts $listing "$chain $position [$inst getName] $clock"
+        incr position
+    }
+
+    set port [$block findBTerm scan_out\[$chain\]]
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] output_scan_out_$chain]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    lassign [$port getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "chain $chain on $clock: $position flops"
+    incr chain
+}
+close $listing
+
+# the flops' own output loops from the floorplan are gone
+foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # electrical repair with the test inputs free, so that their nets are
 # buffered like any other; timing repair sees the functional mode
 proc repair_electrical {} {
@@ -95,6 +248,7 @@ foreach net {VDD VSS} {
 }
 check_macros
 save_stage place
+write_verilog $build/place/$design.v
 
 # reports
 estimate_parasitics -placement

@@ -26,5 +26,23 @@ set die [$block getDieArea]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - ($x1 - $x0)}] $y0 [$die xMax] $y1
 
+# an axi_clk flop moved onto chain 0
+foreach inst [$block getInsts] {
+    if {[string match u_axi_regs.* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+        set stray $inst
+        break
+    }
+}
+set into [[$block findBTerm scan_in\[0\]] getNet]
+foreach iterm [$into getITerms] {
+    if {[$iterm isInputSignal]} {
+        set first $iterm
+    }
+}
+[$stray findITerm SCD] disconnect
+[$stray findITerm SCD] connect $into
+$first disconnect
+$first connect [[$stray findITerm Q] getNet]
+
 file mkdir $::env(BUILD)/fault
 write_db $::env(BUILD)/fault/$::env(DESIGN).odb

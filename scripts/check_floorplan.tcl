@@ -309,6 +309,99 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$scan > 0 && ![llength $plain]}] "every flop a scan flop ($scan scan, [llength $plain] plain [lrange $plain 0 2])"
 
+# scan chains: each from scan_in[i] through buffers and flops to
+# scan_out[i], on one clock, chain 7 on axi_clk, and never ending on the
+# first stage of a synchronizer
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set pin [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# scan inputs and ports reached from a net through buffers and delay cells
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set chained {}
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [$block findBTerm scan_in\[$chain\]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "scan_in\[$chain\] missing"
+        continue
+    }
+    set wanted [expr {$chain == $::env(SCAN_CHAINS) - 1 ? "axi_clk" : "clk"}]
+    set loads [scan_loads [$port getNet]]
+    set length 0
+    set last ""
+    while 1 {
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain forks or stops after [expr {$last eq {} ? {scan_in} : [$last getName]}] ($loads)"
+            break
+        }
+        set next [lindex $loads 0]
+        if {$next eq "scan_out\[$chain\]"} break
+        if {[string match scan_out* $next] || [dict exists $chained $next]} {
+            lappend chain_faults "chain $chain runs into $next"
+            break
+        }
+        if {[clock_port $next] ne $wanted} {
+            lappend chain_faults "chain $chain holds [$next getName] on [clock_port $next]"
+        }
+        dict set chained $next $chain
+        set last $next
+        incr length
+        set loads [scan_loads [[$next findITerm Q] getNet]]
+    }
+    if {$last ne "" && [string match {u_reset_sync_*.stage\[0\]*} [$last getName]]} {
+        lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+}
+judge [expr {![llength $chain_faults]}] "$::env(SCAN_CHAINS) scan chains, scan_in to scan_out on one clock each ([llength $chain_faults] faults [lrange $chain_faults 0 2])"
+judge [expr {[dict size $chained] == $scan}] "every scan flop on a chain ([dict size $chained] of $scan, lengths $lengths)"
+set core_lengths [lrange $lengths 0 end-1]
+judge [expr {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] \
+    "clk chains balanced ($core_lengths)"
+
 if {$faults} {
     puts "floorplan check: $faults faults in $database"
     exit 1
