@@ -76,6 +76,7 @@ CTS_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 SRAM_CLOCK_LEAD ?= 0.5
 SRAM_CLOCK_SPACING ?= 300
 HOLD_MARGIN ?= 0.05
+REBUFFER_RUN ?= 4
 
 # routing
 ANTENNA_CELL ?= sg13g2_antennanp

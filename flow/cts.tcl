@@ -198,6 +198,48 @@ check_constraints
 # shift paths are repaired too
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 elapsed "setup repair"
+
+# Setup repair can string dozens of single buffers along one side path and
+# then fail on it. Runs of REBUFFER_RUN or more come out again, and the path
+# is repaired by sizing and pin swaps alone.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set runs {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set previous [driver $input]
+    if {$previous ne "" && [string match rebuffer* [$previous getName]] && [llength [$input getITerms]] == 2} continue
+    set run [list [$inst getName]]
+    set last $inst
+    while 1 {
+        set loads {}
+        foreach iterm [[[$last findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+        set last [lindex $loads 0]
+        lappend run [$last getName]
+    }
+    if {[llength $run] >= $::env(REBUFFER_RUN)} {
+        lappend runs {*}$run
+    }
+}
+puts "[llength $runs] buffers in runs of $::env(REBUFFER_RUN) or more removed"
+if {[llength $runs]} {
+    remove_buffers {*}$runs
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
+}
+elapsed "buffer runs"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

@@ -235,6 +235,21 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\d+\s+\d+\s+-\d+ \(VIOLA
 }
 puts "$split buffers split nets over the fanout limit"
 
+# repair leaves an sram read data net over the pin's capacitance limit when
+# its loads are spread; those loads go behind one buffer at the pin
+sta::redirect_string_begin
+report_check_types -violators -max_capacitance
+set report [sta::redirect_string_end]
+set isolated 0
+foreach {line pin} [regexp -all -inline -line {^(\S+/A_DOUT\S*)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -buffer_name read_data_$isolated -net_name read_data_net_$isolated
+    incr isolated
+}
+puts "$isolated sram read data nets buffered at the pin"
+
 # legalization
 detailed_placement
 check_placement -verbose
