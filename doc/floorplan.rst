@@ -144,3 +144,37 @@ array, where VDD meets VDDARRAY!. The pin edge is at the bottom of a north
 SRAM and at the top of a south one. VDD!, VDDARRAY! and VSS! are joined to
 VDD and VSS by explicit global connections. The static drop on each rail
 must stay within 3% of the supply.
+
+Clock tree
+----------
+
+clk enters at the centre of the north channel. Each unit has one clock gate
+in the RTL, but the registers of most units spread over much of the band,
+so placement copies each gate once for every 400 um of its registers' x
+range (at least 32 registers a copy) and places each copy at the centre of
+its own registers. The tree is then built from the port buffer with
+clusters of at most eight sinks, since the cells' fanout limit of 8 binds
+clock nets too, and buffers at most 200 um apart.
+
+The SRAM clock pins are taken off clk while the tree is built. Each SRAM is
+then hung on the ungated part of the tree through its own buffer chain,
+from the tap whose arrival clocks the pin about 0.5 ns ahead of the mean
+arrival at the registers at the slow corner. The lead gives the read data
+capture more time and covers most of the SRAM input hold, and hold
+buffers cover the rest.
+
+axi_clk has its own small tree at the west end. Because paths between the
+two clocks are timed as synchronous, its root is delayed with delay cells
+and buffers until its mean arrival matches that of clk.
+
+Scan chains
+-----------
+
+Every flop is a scan flop, swapped in before the power grid is built. The
+eight chains are stitched after global placement. The clk flops are sorted
+by x and split into seven chains of equal length, and each chain runs
+through its range in 20 um columns, up one column and down the next. Chain
+7 holds the axi_clk flops. The scan_in and scan_out pins are on the west
+edge, and each has its own buffer. No chain ends on the first stage of a
+reset synchronizer, whose output would leave the block unsynchronized in
+shift mode. The clock gates pass the clock while scan_en is high.
