@@ -2,6 +2,10 @@ include = "signoff/mosaicker.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is clk divided by two outside the block, rising on every other
+# rising edge of clk
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/mosaicker/synth/mosaicker.v"
 odb = "build/mosaicker/final/mosaicker.odb"
@@ -27,3 +31,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage[*]_reg"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset_sync_axi.stage[*]_reg"]
+modes = ["func"]
+reason = "axi_rst_n is asynchronous at the pin and enters the AXI4-Lite slave through a two-flop synchronizer"
