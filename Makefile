@@ -8,7 +8,9 @@ SHELL := bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan pdn place cts check-floorplan check-floorplan-fault signoff-intake signoff-early model-test cases ci clean FORCE
+.PHONY: openroad-script all synth floorplan pdn place cts grt route eco finish gds views signoff \
+    utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
+    scan-shift scan-shift-fault check-floorplan check-floorplan-fault signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs or the value of its settings
@@ -59,7 +61,8 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 	$(call run,$(OPENROAD) flow/pdn.tcl,$(@D)/pdn.log)
 
 # global placement, repair and detailed placement
-PLACE_SETTINGS := DONT_USE PLACE_DENSITY SETUP_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS
+PLACE_SETTINGS := DONT_USE PLACE_DENSITY SETUP_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS \
+    SCAN_CHAINS SCAN_COLUMN CLOCK_GATE_SPAN CLOCK_GATE_MIN
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl,$(PLACE_SETTINGS))
 
@@ -69,18 +72,81 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 # clock tree, sram clock taps, setup and hold repair
 CTS_SETTINGS := DONT_USE FB_PATTERN MAP_PATTERN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_CELL SRAM_CLOCK_LEAD SRAM_CLOCK_SPACING \
-    SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS
+    SETUP_MARGIN HOLD_MARGIN REBUFFER_RUN ROUTING_LAYERS
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl,$(@D)/cts.log)
 
+# sram antenna diodes, global route, electrical and hold repair, antenna
+# repair and filler
+GRT_SETTINGS := DONT_USE FB_PATTERN MAP_PATTERN ANTENNA_CELL FILL_CELLS LAYER_ADJUSTMENTS \
+    HOLD_MARGIN ROUTING_LAYERS
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/grt.tcl,$(GRT_SETTINGS))
+
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha256
+	$(call run,$(OPENROAD) flow/grt.tcl,$(@D)/grt.log)
+
+# detailed route, with more threads than the other stages
+ROUTE_SETTINGS := ROUTE_THREADS ANTENNA_CELL FILL_CELLS
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) flow/setup.tcl flow/route.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl,$(@D)/route.log)
+
+# repair of what the extracted wires leave, rerouting only the nets it
+# touches; a clean routed database passes through unchanged
+ECO_SETTINGS := ROUTE_THREADS DONT_USE ECO_HOLD_MARGIN FILL_CELLS
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(RCX_RULES) $(FUNC_SDC) flow/setup.tcl flow/eco.tcl,$(ECO_SETTINGS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	@mkdir -p $(@D)
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
+
+# hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl,)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(call run,$(OPENROAD) flow/finish.tcl,$(@D)/finish.log)
+
+$(BUILD)/final/klayout.lyt: $(KLAYOUT_TECH)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LEF_FILES) --reference-dir $(@D)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/klayout.lyt $(GDS_FILES)
+	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(@D)/gds.log)
+
+# the routed layout picture for runs/
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
+
+# abstract and timing views for the chip, one corner a session
+$(BUILD)/handoff/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/final/$(DESIGN).spef $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) flow/views.tcl,)
+
+$(BUILD)/handoff/$(DESIGN)_%.lib: $(BUILD)/handoff/inputs.sha256
+	$(call run,CORNER=$* $(OPENROAD) flow/views.tcl,$(@D)/views_$*.log)
+
+views: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/layout.png $(BUILD)/handoff/$(DESIGN)_slow.lib $(BUILD)/handoff/$(DESIGN)_fast.lib
+
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
+grt: $(BUILD)/grt/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # checks
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -110,8 +176,68 @@ cases:
 signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# the targets that the sign-off command does not measure
+utilization: $(BUILD)/final/$(DESIGN).odb
+	$(OPENROAD) scripts/utilization.tcl
+
+utilization-fault: $(BUILD)/final/$(DESIGN).odb
+	if CHECK_TARGET=55 $(OPENROAD) scripts/utilization.tcl; then \
+	    echo "the utilization check passed against the final revision's target"; exit 1; \
+	fi
+
+clock-report: $(BUILD)/final/$(DESIGN).odb
+	CORNER=slow $(OPENROAD) scripts/clock_report.tcl
+	CORNER=fast $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-fault: $(BUILD)/final/$(DESIGN).odb
+	if CHECK_FAULT=1 CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
+	    echo "the clock report passed an sram without its lead"; exit 1; \
+	fi
+
+# no control output unknown after reset, on the RTL in Icarus
+four-state:
+	scripts/four_state.sh $(BUILD)/four-state
+
+four-state-fault:
+	@mkdir -p $(BUILD)/four-state
+	for fault in noreset xinput; do \
+	    if scripts/four_state.sh --fault $$fault $(BUILD)/four-state > $(BUILD)/four-state/$$fault.log 2>&1; then \
+	        cat $(BUILD)/four-state/$$fault.log; echo "the four-state check passed a run with fault $$fault"; exit 1; \
+	    fi; \
+	    grep "^four-state: FAIL, fault $$fault" $(BUILD)/four-state/$$fault.log; \
+	done
+
+# every chain shifted on the layout netlist; the fault run breaks chains 1-6
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SCAN_CHAIN_FILE ?= $(BUILD)/place/scan_chains.txt
+$(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(BUILD)/scan-shift
+
+scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
+	@mkdir -p $(BUILD)/scan-shift
+	if scripts/scan_shift.sh --fault $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(BUILD)/scan-shift > $(BUILD)/scan-shift/fault.log 2>&1; then \
+	    cat $(BUILD)/scan-shift/fault.log; echo "the scan shift check passed broken chains"; exit 1; \
+	fi
+	grep '^chain [0-7]: [A-Z]*,' $(BUILD)/scan-shift/fault.log
+	test "$$(grep -c '^chain [1-6]: FAIL' $(BUILD)/scan-shift/fault.log)" -eq 6
+	test "$$(grep -c '^chain [07]: PASS' $(BUILD)/scan-shift/fault.log)" -eq 2
+
+# the whole block from a clean checkout: GDS, the sign-off command and the
+# project's own scripts, each run whatever the others gave
+SIGNOFF_SCRIPTS := utilization utilization-fault clock-report clock-report-fault \
+    four-state four-state-fault scan-shift scan-shift-fault
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$script || { echo "$$script failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # what CI runs, in this order
-CI_STEPS := model-test signoff-intake place signoff-early check-floorplan check-floorplan-fault
+CI_STEPS := model-test signoff-intake four-state four-state-fault place signoff-early check-floorplan check-floorplan-fault
 ci:
 	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
 
@@ -119,3 +245,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# a script of one's own in the flow's settings, for inspection
+openroad-script:
+	$(OPENROAD) $(SCRIPT)

@@ -78,8 +78,10 @@ SRAM_CLOCK_SPACING ?= 300
 HOLD_MARGIN ?= 0.05
 REBUFFER_RUN ?= 4
 
-# routing
+# routing, on more threads than the other stages
+ROUTE_THREADS ?= 8
 ANTENNA_CELL ?= sg13g2_antennanp
+ECO_HOLD_MARGIN ?= 0.03
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # views

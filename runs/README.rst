@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack is
-at the slow corner for setup and the fast corner for hold, with 5% derates
-and ideal clocks, at placement.
+at the slow corner for setup and the fast corner for hold, with 5% derates,
+at the stage reached (ideal clocks through r04).
 
 .. list-table::
    :header-rows: 1
@@ -81,5 +81,24 @@ and ideal clocks, at placement.
      - not run
      - 1,021,632
 
-The testbench and mutant results are in b01. No run has reached routing,
-so no DRC count exists yet.
+   * - r06a
+     - 0b41ed5
+     - clock tree, gate copies and scan chains
+     - -0.43
+     - 
+     - +0.050
+     - 0 (placement estimate)
+     - not run
+     - 1,035,391
+   * - r06b
+     - 1948878
+     - clock tree, buffer runs removed
+     - +0.005
+     - 0
+     - +0.050
+     - 0 (placement estimate)
+     - not run
+     - 1,035,151
+
+The testbench and mutant results are in b01. From r05 on, slack is
+measured with the built tree.
