@@ -99,25 +99,32 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 
 # repair of what the extracted wires leave, rerouting only the nets it
 # touches; a clean routed database passes through unchanged
-ECO_SETTINGS := ROUTE_THREADS DONT_USE ECO_HOLD_MARGIN FILL_CELLS
+ECO_SETTINGS := ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL \
+    FILL_CELLS LAYER_ADJUSTMENTS
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(RCX_RULES) $(FUNC_SDC) flow/setup.tcl flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(RCX_RULES) $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	@mkdir -p $(@D)
+	$(call run,STAGE=route $(OPENROAD) flow/extract.tcl,$(@D)/extract.log)
+	python3 flow/scale_spef.py $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/$(DESIGN)_slow.spef $(SLOW_RC_SCALE)
+	python3 flow/scale_spef.py $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/$(DESIGN)_fast.spef $(FAST_RC_SCALE)
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl,)
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,$(@D)/finish.log)
+	python3 flow/scale_spef.py $(@D)/$(DESIGN).spef $(@D)/$(DESIGN)_slow.spef $(SLOW_RC_SCALE)
+	python3 flow/scale_spef.py $(@D)/$(DESIGN).spef $(@D)/$(DESIGN)_fast.spef $(FAST_RC_SCALE)
+	$(call run,$(OPENROAD) flow/report.tcl,$(@D)/report.log)
 
 $(BUILD)/final/klayout.lyt: $(KLAYOUT_TECH)
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(LEF_FILES) --reference-dir $(@D)
+	    --lef-files $(LEF_FILES) --map-files $(PLATFORM_DIR)/sg13g2.map --reference-dir $(@D)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/klayout.lyt $(GDS_FILES)
 	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
@@ -130,7 +137,7 @@ $(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds scripts/layout_picture.p
 
 # abstract and timing views for the chip, one corner a session
 $(BUILD)/handoff/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call stamp,$< $(BUILD)/final/$(DESIGN).spef $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) flow/views.tcl,)
+	$(call stamp,$< $(BUILD)/final/$(DESIGN)_slow.spef $(BUILD)/final/$(DESIGN)_fast.spef $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) flow/views.tcl,)
 
 $(BUILD)/handoff/$(DESIGN)_%.lib: $(BUILD)/handoff/inputs.sha256
 	$(call run,CORNER=$* $(OPENROAD) flow/views.tcl,$(@D)/views_$*.log)

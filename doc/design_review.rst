@@ -79,14 +79,16 @@ testbench unless it names a flow stage or sign-off.
      - low
      - The scan-enable network was never timed.
      - In shift mode only test_mode is held; scan_en is a timed input.
-     - shift-mode sign-off timing (not run yet; the early sign-off of the
-       placed database reads both modes)
+     - shift-mode sign-off timing in runs r07 and r08: scan_en has an
+       input delay of half the shift period, setup and hold are met in
+       shift mode at every corner, and the constrained check finds no
+       unconstrained endpoint
    * - DR10
      - medium
      - 134 tile pins did not fit a 60 um gap in the map row.
      - Map-row gap at least 80 um, frame-buffer gap at least 60 um.
      - floorplan check script (gap widths, pin sides); global-route overflow
-       0 in run r04
+       0 on every layer in runs r04 (estimate) and r07 (the routing stage)
    * - DR11
      - medium
      - A uniform Metal5 strap pitch could miss every SRAM VDD! pin; stock
@@ -94,15 +96,17 @@ testbench unless it names a flow stage or sign-off.
      - A Metal5 grid for each SRAM row with a pair over the VDD! band;
        explicit global connections.
      - CI flow run (check_supplies, check_power_grid, check_macros at
-       placement); sign-off grid and macros not run yet
+       placement); sign-off grid (7 of 7) and macros (7 of 7, every supply
+       pin on the grid) pass in runs r07 and r08
    * - DR12
      - medium
      - SRAM inputs need about 1.0 ns of hold at the slow corner.
      - SRAM clock pins about 0.5 ns ahead of the flops around them; hold
        buffers cover the rest.
-     - post-CTS and sign-off hold at both corners on SRAM input pins (not
-       run yet; at placement with ideal clocks these pins miss hold by up
-       to 0.22 ns, run r04)
+     - post-CTS and sign-off hold at both corners on SRAM input pins, and
+       the clock report script's SRAM lead. Hold is met at sign-off in
+       runs r07 and r08, but the lead is not held after routing (see
+       run r08), so delay cells on the SRAM inputs carry more of it
    * - R2-1
      - high
      - On a plane rising in x with a pure elevation error, eliminating x

@@ -82,9 +82,15 @@ REBUFFER_RUN ?= 4
 ROUTE_THREADS ?= 8
 ANTENNA_CELL ?= sg13g2_antennanp
 ECO_HOLD_MARGIN ?= 0.03
+ECO_HOLD_ROUNDS ?= 4
+ECO_SETUP_RESERVE ?= 1.0
+ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# views
+# views; sign-off takes the slow and fast corners' wires at these multiples
+# of the extraction rules' nominal capacitance
+SLOW_RC_SCALE ?= 1.12
+FAST_RC_SCALE ?= 0.88
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
 GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds

@@ -9,7 +9,7 @@ set units [$block getDbUnitsPerMicron]
 foreach lib $::env([string toupper $corner]_LIBS) {
     read_liberty $lib
 }
-read_spef $::env(BUILD)/final/$::env(DESIGN).spef
+read_spef $::env(BUILD)/final/$::env(DESIGN)_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,47 @@
+# timing of the final database on its extracted wires, in a session of its
+# own: read back from SPEF, as sign-off reads them
+source flow/setup.tcl
+read_db $build/final/$design.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach scene {slow fast} {
+    read_spef -corner $scene $build/final/${design}_$scene.spef
+}
+set block [ord::get_db_block]
+set out $build/final
+
+foreach scene {slow fast} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/hold_$scene.rpt
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/electrical.rpt
+set channel [open $out/electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $channel]]
+close $channel
+
+set cell_area 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr cell_count
+}
+set summary [dict create]
+foreach scene {slow fast} {
+    dict set summary setup_wns_${scene}_ns [sta::worst_slack -max -scene $scene]
+    dict set summary setup_tns_${scene}_ns [sta::total_negative_slack -max -scene $scene]
+    dict set summary hold_wns_${scene}_ns [sta::worst_slack -min -scene $scene]
+    dict set summary hold_tns_${scene}_ns [sta::total_negative_slack -min -scene $scene]
+}
+dict set summary cells $cell_count
+dict set summary cell_area_um2 $cell_area
+dict set summary electrical_violations $electrical
+set channel [open $out/summary.rpt w]
+dict for {key value} $summary {
+    puts $channel [format "%-22s %s" $key $value]
+}
+close $channel
+puts [string trim [read [set channel [open $out/summary.rpt]]]]
+close $channel
