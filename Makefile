@@ -197,9 +197,11 @@ clock-report: $(BUILD)/final/$(DESIGN).odb
 	CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-fault: $(BUILD)/final/$(DESIGN).odb
-	if CHECK_FAULT=1 CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
-	    echo "the clock report passed an sram without its lead"; exit 1; \
+	@mkdir -p $(BUILD)/final
+	if CHECK_FAULT=1 CORNER=slow $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/final/clock_fault.log 2>&1; then \
+	    cat $(BUILD)/final/clock_fault.log; echo "the clock report passed an sram without its lead"; exit 1; \
 	fi
+	grep '^FAIL .*sram_0.u_macro/A_CLK' $(BUILD)/final/clock_fault.log
 
 # no control output unknown after reset, on the RTL in Icarus
 four-state:

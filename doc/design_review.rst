@@ -105,8 +105,9 @@ testbench unless it names a flow stage or sign-off.
        buffers cover the rest.
      - post-CTS and sign-off hold at both corners on SRAM input pins, and
        the clock report script's SRAM lead. Hold is met at sign-off in
-       runs r07 and r08, but the lead is not held after routing (see
-       run r08), so delay cells on the SRAM inputs carry more of it
+       runs r07 and r08, and on the routed database of r08 each SRAM clock
+       pin is 0.42 to 0.68 ns ahead of the registers within 200 um of it
+       at the slow corner
    * - R2-1
      - high
      - On a plane rising in x with a pure elevation error, eliminating x

@@ -441,3 +441,16 @@ undamped matrix in both revisions, and the damped matrix is used only to
 compute the step. A frame over level terrain therefore reports x and y as
 not measured in both revisions. The final revision adds no port and is
 built in the base outline with every pin unmoved.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen. From here on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names
+that reason. The outline is fixed from the measured cell area: 882,027 um2
+of synthesized cells with scan flops (run r08) at 51% utilization, with
+the SRAMs' 1,200,819 um2, needs a core of 3,240.00 x 904.41 um, which
+whole rows of 3.78 um make 3,240.00 x 907.20 um (240 rows). With a margin
+of 4.80 um east and west and 3.78 um north and south, the die is 3,249.60
+x 914.76 um, 2,972,604 um2, with an aspect ratio of 3.55. The final
+revision is built in this outline.

@@ -99,6 +99,24 @@ at the stage reached (ideal clocks through r04).
      - 0 (placement estimate)
      - not run
      - 1,035,151
+   * - r07
+     - fe972f9 to 41c35b3
+     - routed, first ECO, full sign-off
+     - -1.00 (sign-off)
+     - 
+     - met (sign-off)
+     - 0 (global route)
+     - 0 router markers; 804 M1.b and 8 NW.b1 in the GDS
+     - 1,046,038
+   * - r08
+     - 41c35b3
+     - ECO on scaled parasitics, sign-off without drc and mutants
+     - -0.71 (sign-off)
+     - -20.06
+     - met (sign-off)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 1,048,723
 
 The testbench and mutant results are in b01. From r05 on, slack is
 measured with the built tree.

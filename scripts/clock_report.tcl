@@ -41,7 +41,8 @@ proc arrival {pin} {
 }
 
 proc position {pin} {
-    lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found x y
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
     return [list $x $y]
 }
 
@@ -49,7 +50,7 @@ set sram_pins {}
 foreach clock {clk axi_clk} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$inst getMaster] isBlock]} {
             lappend sram_pins $pin
             continue
