@@ -10,37 +10,51 @@ buffer of four more SRAMs holds the incoming points. The block is one flat
 design in IHP SG13G2 at 115 MHz, with AXI4-Lite configuration on a clock of
 half that rate.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the placed database of run r04 (frame-buffer SRAMs along the
+The picture is the routed GDS of run r08 (frame-buffer SRAMs along the
 north edge, map banks mirrored along the south edge, logic band between
 them, the central channels carrying the point and tile ports).
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through placement are in place, and the first clock
-tree has been built (run r05: hold met at both corners, setup -1.39 ns from
-a 4 ns tree). Closing the tree, routing, GDS and the full sign-off run are
-the next work. RTL freeze has not been declared.
+The design is **not signed off**. The whole flow runs from a clean
+checkout to GDS (`make signoff`), and the first full sign-off runs are r07
+and r08 (records in runs/). What is still missed stands in
+signoff/pending with its figure. RTL freeze is declared (specification, section RTL freeze): from here on an
+RTL change needs a reason from a report, a review or a failing test. The
+outline is die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x
+907.20 um, aspect 3.55.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles, eight passes a frame | bench workload, b01, 5b57047 |
-| testbench passes on the RTL | 12 of 12 runs pass | b01, 5b57047 |
-| mutants: 26 of 30 caught, 14 of 20 in control logic | 25 of 30 (open), 17 of 20 | b01, ca6e5c4 |
-| coverage 90% of lines and branches | 99.6% lines, 98.9% branches | b01, 5b57047 |
-| placed setup slack at the slow corner within 5% of the period (-0.43 ns) | -0.13 ns (TNS -2.29 ns) | r04, 5b57047 |
-| setup and hold slack not negative at sign-off | not run; placed hold -0.22 ns at the fast corner with ideal clocks | r04 |
-| starting utilization 51% | core sized for 51% at the floorplan; 54.45% after placement repairs | r04 |
-| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | r04 |
-| about 29,000 cells | 79,597 logic cells synthesized (two lanes), 68,488 placed | r01, r04 |
-| clock 115 MHz, AXI4-Lite 57.5 MHz, scan shift 25 MHz | constrained in func.sdc and shift.sdc; only func timed, at placement | r04 |
-| static IR drop 3% per rail | not measured in the flow yet | |
-| DRC, LVS, antennas, routed timing, power | not run (no routed database) | |
+| core clock 115 MHz (8.695 ns), setup met at the slow corner | -0.71 ns on 116 endpoints (open) | r08, 41c35b3 |
+| hold met at the slow and fast corners, both modes | met, worst +0.002 ns | r08, 41c35b3 |
+| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; shift met at every corner | r08 |
+| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | in the SDC from the mean clock arrival; sign-off sdc and constrained pass | r08 |
+| slew, capacitance and fanout limits | 40 slew and 74 capacitance misses at the slow corner, 37 SRAM read data pins over 64 fF at typical (open) | r08 |
+| clock pin slew at most 150 ps at typical | 3 of 5,956 pins at up to 155.9 ps (open) | r08 |
+| static IR drop 3% per rail | 0.09% (1.02 mV), fed at the 129 TopMetal1 pin shapes of each rail; power 64.1 mW in the workload run | r08 |
+| DRC, LVS, antennas | LVS and antennas pass (r08); DRC 804 M1.b and 8 NW.b1 where SRAM pairs abut (r07, open) | r07, r08 |
+| starting utilization 51% (synthesized cells with scan over core less SRAMs) | 50.73% | r08, utilization script |
+| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r08 |
+| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 79,597 logic cells synthesized; 72,911 placed cells; sign-off size passes | r01, r08 |
+| SRAM clock pins about 0.5 ns ahead of the registers around them | 0.42 to 0.68 ns at the slow corner | r08, clock report |
+| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist | r08, scan shift |
+| no control output unknown after reset | pass | r08, four-state |
+| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | b01, bench workload |
+| testbench, gate-level runs, equivalence | 12 of 12 runs; gatesim, equiv and rtl pass | r08 |
+| mutants 85% caught, 70% in control logic | 25 of 30 (open), 17 of 20 | r07 |
+| coverage 90% of lines and branches (in CI) | 99.6% lines, 98.9% branches | r07 |
+
+Sign-off of r08 (`build/signoff-r08`) ran every check but drc and
+mutants: 22 pass, and slack, electrical and clocks fail as listed in
+signoff/pending. `make signoff` has not yet been run in one piece from a
+clean checkout: r07 and r08 ran its stages in turn while the routing, ECO
+and finishing scripts were corrected between them (records in runs/).
 
 The block is flat, so the timing of a hierarchy across levels does not
-apply.
+apply and no script of the project measures it.
 
 ## Building and testing
 
@@ -52,11 +66,17 @@ sign-off and is required.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off of the placed database, and the floorplan check with its broken-floorplan demonstration |
-| `make place` | synthesis, floorplan, power grid and placement into `build/mosaicker/` |
-| `make cts` | the clock tree with setup and hold repair, from the placed database |
+| `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the four-state reset run and its failing demonstration, the flow through placement, early sign-off of the placed database, and the floorplan and scan chain check with its broken-floorplan demonstration |
+| `make signoff` | the whole block from a clean checkout to GDS and hand-off views, then `signoff run` in full and the project's own scripts (utilization, clock report, four-state, scan shift), each with its failing demonstration |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
+
+The hand-off views are in `build/mosaicker/final/` (database, DEF, GDS,
+netlists with and without supplies, SDC, SPEF at nominal, slow and fast
+capacitance) and `build/mosaicker/handoff/` (abstract LEF, Liberty for the
+slow and fast corners). The command `signoff` is required: it is the
+project's sign-off, and no project file repeats its checks.
 
 Each flow stage saves its database and reruns only when the content of
 its inputs or settings changes. `THREADS` (default 4) pins the thread
@@ -71,8 +91,8 @@ count.
 | tb/ | the self-checking top-level testbench and the map controller model |
 | tests/cases/ | generated stimulus and expected outputs, one folder per run |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | synthesis, floorplan, power grid and placement scripts and their settings |
-| scripts/ | the floorplan check and the layout picture |
+| flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts and their settings |
+| scripts/ | the floorplan and scan chain check, the utilization and clock scripts, the four-state and scan shift simulations, the layout picture |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, verification plan, design review |
 | runs/ | the table of runs and the records of the runs that decided something |
