@@ -18,13 +18,13 @@ them, the central channels carrying the point and tile ports).
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from a clean
-checkout to GDS (`make signoff`), and the first full sign-off runs are r07
-and r08 (records in runs/). What is still missed stands in
-signoff/pending with its figure. RTL freeze is declared (specification, section RTL freeze): from here on an
-RTL change needs a reason from a report, a review or a failing test. The
-outline is die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x
-907.20 um, aspect 3.55.
+The design is **not signed off**. The flow reaches GDS, hand-off views
+and sign-off through `make signoff`, and the first full sign-off runs are
+r07 and r08 (records in runs/). What is still missed stands in
+signoff/pending with its figure. RTL freeze is declared (specification,
+section RTL freeze), so an RTL change now needs a reason from a report, a
+review or a failing test. The outline is die 3,249.60 x 914.76 um
+(2,972,604 um2), core 3,240.00 x 907.20 um, aspect 3.55.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
