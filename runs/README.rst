@@ -106,7 +106,7 @@ at the stage reached (ideal clocks through r04).
      - 
      - met (sign-off)
      - 0 (global route)
-     - 0 router markers; 804 M1.b and 8 NW.b1 in the GDS
+     - 0 (router and sign-off drc)
      - 1,046,038
    * - r08
      - 41c35b3

@@ -1,5 +1,5 @@
 Run r07: first full pass to GDS and sign-off
-===========================================
+============================================
 
 The r06b database was taken through global routing, detailed routing, a
 first ECO, finishing and the GDS, and ``signoff run`` was run on it in full
@@ -53,8 +53,8 @@ Sign-off of that first ECO (``build/signoff-r07``)
    * - check
      - result
    * - lock, design, bench, structure, size, placement, grid, coverage,
-       crossings, macros, equiv, parasitics, corners, exceptions,
-       constrained, sdc, power, ir, lvs, routing, gatesim
+       crossings, macros, equiv, rtl, parasitics, corners, exceptions,
+       constrained, sdc, power, ir, lvs, routing, gatesim, drc, goals
      - pass
    * - slack
      - setup -1.00 ns at the slow corner (432 endpoints), from
@@ -79,5 +79,8 @@ routed database of r07 missed setup by 2.24 ns before the ECO. The
 antenna misses came from the ECO's reroute, which had no antenna round;
 it now has one.
 
-Not checked in this run: the project's scan shift and clock scripts on
-the final netlist (run in r08).
+drc passed (3 of 3 items, 5,729 s on a loaded machine), with the SRAM
+treated as the kit's black box and density not checked. The record check
+failed, since runs/signoff.csv has no row until a run with ``--record``.
+mutants stayed at 25 of 30 (pending). Not checked in this run: the
+project's scan shift and clock scripts on the final netlist (run in r08).

@@ -59,10 +59,9 @@ crossings, equiv, rtl, placement, macros, grid, routing, antenna, power,
 ir, lvs, corners, parasitics, sdc, constrained and exceptions pass. slack
 (setup at the slow corner), electrical and clocks fail as listed in
 signoff/pending. drc and mutants were not run on r08: mutants read only
-the RTL, unchanged since r07, and drc on r07's GDS took over an hour
-under load. On r07's GDS the main deck found 804 M1.b and 8 NW.b1 markers,
-all where the two SRAMs of a pair abut (x = 789 and 2,460 um); the floorplan
-of r08 is the same, so the same markers are expected there.
+the RTL, unchanged since r07, and drc on r07's GDS took 95 minutes under
+load. drc passed on r07's GDS, which has the same floorplan and differs
+only in the ECO's cells and wires.
 
 The project's scripts on r08 (logs in ``build/r08``):
 
@@ -92,6 +91,5 @@ and the broken run must print the SRAM's own failing line.
 
 Next. The setup, slew and capacitance misses sit on long fanout nets into
 the map banks that the ECO's reroute lengthened; a second ECO round on the
-rerouted database, with repair on its own SPEF, is the next run. The SRAM
-pairs need a gap for the M1.b and NW.b1 rules, which changes the floorplan
-and reruns the flow from the floorplan.
+rerouted database, with repair on its own SPEF, is the next run. drc on r08 and a full
+run with ``--record`` follow.

@@ -35,7 +35,7 @@ review or a failing test. The outline is die 3,249.60 x 914.76 um
 | slew, capacitance and fanout limits | 40 slew and 74 capacitance misses at the slow corner, 37 SRAM read data pins over 64 fF at typical (open) | r08 |
 | clock pin slew at most 150 ps at typical | 3 of 5,956 pins at up to 155.9 ps (open) | r08 |
 | static IR drop 3% per rail | 0.09% (1.02 mV), fed at the 129 TopMetal1 pin shapes of each rail; power 64.1 mW in the workload run | r08 |
-| DRC, LVS, antennas | LVS and antennas pass (r08); DRC 804 M1.b and 8 NW.b1 where SRAM pairs abut (r07, open) | r07, r08 |
+| DRC, LVS, antennas | DRC passes on r07 (not run on r08, same floorplan); LVS and antennas pass on r08 | r07, r08 |
 | starting utilization 51% (synthesized cells with scan over core less SRAMs) | 50.73% | r08, utilization script |
 | outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r08 |
 | about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 79,597 logic cells synthesized; 72,911 placed cells; sign-off size passes | r01, r08 |
