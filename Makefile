@@ -169,6 +169,8 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	grep '^FAIL' $(BUILD)/fault/check.log
 
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv, for the record check
+SIGNOFF_ARGS ?=
 signoff-intake:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
@@ -239,7 +241,7 @@ SIGNOFF_SCRIPTS := utilization utilization-fault clock-report clock-report-fault
     four-state four-state-fault scan-shift scan-shift-fault
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$script || { echo "$$script failed"; status=1; }; \
 	done; \

@@ -68,6 +68,7 @@ sign-off and is required.
 | --- | --- |
 | `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the four-state reset run and its failing demonstration, the flow through placement, early sign-off of the placed database, and the floorplan and scan chain check with its broken-floorplan demonstration |
 | `make signoff` | the whole block from a clean checkout to GDS and hand-off views, then `signoff run` in full and the project's own scripts (utilization, clock report, four-state, scan shift), each with its failing demonstration |
+| `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to runs/signoff.csv for the record check (commit the file) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
