@@ -8,7 +8,7 @@ SHELL := bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: openroad-script all synth floorplan pdn place cts grt route eco finish gds views signoff \
+.PHONY: openroad-script all synth floorplan pdn place cts grt route eco eco2 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault check-floorplan check-floorplan-fault signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
@@ -98,21 +98,26 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl,$(@D)/route.log)
 
 # repair of what the extracted wires leave, rerouting only the nets it
-# touches; a clean routed database passes through unchanged
+# touches; a clean routed database passes through unchanged. Two rounds:
+# eco starts from route, eco2 from eco, each on its input's extraction.
 ECO_SETTINGS := ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL \
-    FILL_CELLS LAYER_ADJUSTMENTS
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(RCX_RULES) $(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl,$(ECO_SETTINGS))
+    ECO_ESTIMATE_SCALE CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS
+define eco_round
+$$(BUILD)/$(2)/inputs.sha256: $$(BUILD)/$(1)/$$(DESIGN).odb FORCE
+	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl,$$(ECO_SETTINGS))
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	@mkdir -p $(@D)
-	$(call run,STAGE=route $(OPENROAD) flow/extract.tcl,$(@D)/extract.log)
-	python3 flow/scale_spef.py $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/$(DESIGN)_slow.spef $(SLOW_RC_SCALE)
-	python3 flow/scale_spef.py $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/$(DESIGN)_fast.spef $(FAST_RC_SCALE)
-	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
+$$(BUILD)/$(2)/$$(DESIGN).odb: $$(BUILD)/$(2)/inputs.sha256
+	@mkdir -p $$(@D)
+	$$(call run,STAGE=$(1) $$(OPENROAD) flow/extract.tcl,$$(@D)/extract.log)
+	python3 flow/scale_spef.py $$(BUILD)/$(1)/$$(DESIGN).spef $$(BUILD)/$(1)/$$(DESIGN)_slow.spef $$(SLOW_RC_SCALE)
+	python3 flow/scale_spef.py $$(BUILD)/$(1)/$$(DESIGN).spef $$(BUILD)/$(1)/$$(DESIGN)_fast.spef $$(FAST_RC_SCALE)
+	$$(call run,ECO_FROM=$(1) ECO_TO=$(2) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) flow/eco.tcl,$$(@D)/eco.log)
+endef
+$(eval $(call eco_round,route,eco))
+$(eval $(call eco_round,eco,eco2))
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco2/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
@@ -152,6 +157,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+eco2: $(BUILD)/eco2/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 

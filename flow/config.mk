@@ -85,6 +85,10 @@ ECO_HOLD_MARGIN ?= 0.03
 ECO_HOLD_ROUNDS ?= 4
 ECO_SETUP_RESERVE ?= 1.0
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
+# wire estimates of the nets an ECO touches, per corner, against extraction
+ECO_ESTIMATE_SCALE ?= slow 1.3 fast 1.0
+# clock sink slew at the slow corner above which an ECO splits the leaf net
+CLOCK_SLEW_SLOW ?= 0.16
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # views; sign-off takes the slow and fast corners' wires at these multiples

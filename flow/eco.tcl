@@ -1,5 +1,9 @@
+# One ECO round: ECO_FROM is the routed stage it starts from (with its
+# extracted SPEF beside it), ECO_TO the stage it saves.
 source flow/setup.tcl
-load_stage route
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -7,9 +11,23 @@ apply_parasitics
 dont_use
 set block [ord::get_db_block]
 
+# A net that a repair touches loses its extracted parasitics and is
+# estimated again from its Steiner tree. On run r08's final database the
+# extracted wire capacitance of nets between 30 and 200 fF was 1.09 to 1.22
+# times that estimate (median), and sign-off scales it by 1.12 at the slow
+# corner, so the estimate is scaled here per corner (ECO_ESTIMATE_SCALE).
+set rc_file [open $::env(RC_SETTINGS)]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> wire_r wire_c]} {
+    fail "no signal wire resistance and capacitance in $::env(RC_SETTINGS)"
+}
+close $rc_file
+foreach {scene scale} $::env(ECO_ESTIMATE_SCALE) {
+    set_wire_rc -corner $scene -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
+}
+
 # slack on the extracted wires of the routed database
 foreach scene {slow fast} {
-    read_spef -corner $scene $build/route/${design}_$scene.spef
+    read_spef -corner $scene $build/$from/${design}_$scene.spef
 }
 proc slacks {label} {
     puts [format "%s: setup %.3f ns slow, hold %.3f ns fast, %.3f ns slow" $label \
@@ -34,9 +52,66 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+remove_fillers
+
+# repair_design leaves an SRAM read data net over the pin's capacitance
+# limit (runs r07 and r08), so each such net gets a buffer placed against
+# the pin, on the macro's side that the pin lies on, and its loads behind it
+sta::redirect_string_begin
+report_check_types -violators -max_capacitance
+set report [sta::redirect_string_end]
+set isolated 0
+foreach {line pin} [regexp -all -inline -line {^(\S+/A_DOUT\S*)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set pin_box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - [dbu 2]}]
+    } else {
+        set y [expr {[$macro_box yMax] + [dbu 2]}]
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name ${to}_read_data_$isolated -net_name ${to}_read_data_net_$isolated
+    incr isolated
+}
+puts "$isolated sram read data nets buffered at the pin"
+
+# A clock leaf net whose registers lie far apart gives its far sinks a slow
+# edge: runs r07 and r08 missed sign-off's 150 ps at the typical corner on 3
+# pins, which read 1.19 to 1.41 times slower at the slow corner. Sinks over
+# CLOCK_SLEW_SLOW at the slow corner go behind a clock buffer at their
+# centroid, ahead of the repairs below, so that setup and hold see it.
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(CLOCK_SLEW_SLOW)} {
+        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set split_clocks 0
+dict for {net pins} $slow_sinks {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    insert_buffer -buffer_cell $::env(CTS_BUFFERS) -net $net -load_pins $pins \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name ${to}_clock_$split_clocks -net_name ${to}_clock_net_$split_clocks
+    puts "clock net $net: [llength $pins] sinks over $::env(CLOCK_SLEW_SLOW) ns at the slow corner moved behind ${to}_clock_$split_clocks"
+    incr split_clocks
+}
+
 # setup and electrical repair on the extracted wires, which repair_timing
 # handles in under a minute here
-remove_fillers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 slacks "setup repaired"
@@ -63,7 +138,7 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
         }
         set net [get_nets -of_objects $pin]
         insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell $::env(ECO_DELAY_CELL) \
-            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            -buffer_name ${to}_hold_$added -net_name ${to}_hold_net_$added
         incr added
     }
     puts "round $round: [dict size $pins] pins short of hold, $skipped kept for setup"
@@ -94,8 +169,8 @@ global_route -congestion_iterations 30 -verbose
 # router follow until they hold
 set rounds 0
 while 1 {
-    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
-    if {[check_antennas -report_file $build/eco/antenna.rpt] == 0 || $rounds == 3} break
+    detailed_route -output_drc $build/$to/drc.rpt -verbose 1
+    if {[check_antennas -report_file $build/$to/antenna.rpt] == 0 || $rounds == 3} break
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
     global_connect
     incr rounds
@@ -104,4 +179,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_supplies
 elapsed "eco route"
-save_stage eco
+save_stage $to
