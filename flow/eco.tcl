@@ -25,6 +25,14 @@ foreach {scene scale} $::env(ECO_ESTIMATE_SCALE) {
     set_wire_rc -corner $scene -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
 }
 
+# Without an estimate in place, a net that a repair creates or changes is
+# timed with no wire at all (EST-0027, "using wire load models"): the ECO of
+# run r08 read -0.05 ns after repair and sign-off -0.71 ns once the same
+# nets were routed. The placement estimate is made first, so that those
+# nets get the scaled estimate, and the extracted wires then replace it on
+# every net that the SPEF holds.
+estimate_parasitics -placement
+
 # slack on the extracted wires of the routed database
 foreach scene {slow fast} {
     read_spef -corner $scene $build/$from/${design}_$scene.spef
