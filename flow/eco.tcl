@@ -30,7 +30,9 @@ foreach {scene scale} $::env(ECO_ESTIMATE_SCALE) {
 # run r08 read -0.05 ns after repair and sign-off -0.71 ns once the same
 # nets were routed. The placement estimate is made first, so that those
 # nets get the scaled estimate, and the extracted wires then replace it on
-# every net that the SPEF holds.
+# every net that the SPEF holds. Fillers go first: removing them after the
+# estimate leaves it stale, and the next repair stops (EST-0104).
+remove_fillers
 estimate_parasitics -placement
 
 # slack on the extracted wires of the routed database
@@ -59,8 +61,6 @@ proc net_pins {} {
     return $found
 }
 set before [net_pins]
-
-remove_fillers
 
 # repair_design leaves an SRAM read data net over the pin's capacitance
 # limit (runs r07 and r08), so each such net gets a buffer placed against
