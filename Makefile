@@ -61,7 +61,7 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 	$(call run,$(OPENROAD) flow/pdn.tcl,$(@D)/pdn.log)
 
 # global placement, repair and detailed placement
-PLACE_SETTINGS := DONT_USE PLACE_DENSITY SETUP_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS \
+PLACE_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE PLACE_DENSITY SETUP_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS \
     SCAN_CHAINS SCAN_COLUMN CLOCK_GATE_SPAN CLOCK_GATE_MIN
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl,$(PLACE_SETTINGS))
@@ -70,7 +70,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/place.tcl,$(@D)/place.log)
 
 # clock tree, sram clock taps, setup and hold repair
-CTS_SETTINGS := DONT_USE FB_PATTERN MAP_PATTERN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+CTS_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE FB_PATTERN MAP_PATTERN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_CELL SRAM_CLOCK_LEAD SRAM_CLOCK_SPACING \
     SETUP_MARGIN HOLD_MARGIN REBUFFER_RUN ROUTING_LAYERS
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
@@ -81,7 +81,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 
 # sram antenna diodes, global route, electrical and hold repair, antenna
 # repair and filler
-GRT_SETTINGS := DONT_USE FB_PATTERN MAP_PATTERN ANTENNA_CELL FILL_CELLS LAYER_ADJUSTMENTS \
+GRT_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE FB_PATTERN MAP_PATTERN ANTENNA_CELL FILL_CELLS LAYER_ADJUSTMENTS \
     HOLD_MARGIN ROUTING_LAYERS
 $(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/grt.tcl,$(GRT_SETTINGS))
@@ -90,7 +90,7 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha256
 	$(call run,$(OPENROAD) flow/grt.tcl,$(@D)/grt.log)
 
 # detailed route, with more threads than the other stages
-ROUTE_SETTINGS := ROUTE_THREADS ANTENNA_CELL FILL_CELLS
+ROUTE_SETTINGS := WIRE_ESTIMATE_SCALE ROUTE_THREADS ANTENNA_CELL FILL_CELLS
 $(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) flow/setup.tcl flow/route.tcl,$(ROUTE_SETTINGS))
 
@@ -100,8 +100,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # repair of what the extracted wires leave, rerouting only the nets it
 # touches; a clean routed database passes through unchanged. Two rounds:
 # eco starts from route, eco2 from eco, each on its input's extraction.
-ECO_SETTINGS := ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL \
-    ECO_ESTIMATE_SCALE CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS
+ECO_SETTINGS := WIRE_ESTIMATE_SCALE ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL \
+    CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS
 define eco_round
 $$(BUILD)/$(2)/inputs.sha256: $$(BUILD)/$(1)/$$(DESIGN).odb FORCE
 	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl,$$(ECO_SETTINGS))

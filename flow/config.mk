@@ -61,6 +61,8 @@ MACRO_ARRAY_OFFSET ?= 50.0
 PLACE_DENSITY ?= 0.70
 SETUP_MARGIN ?= 0.05
 ROUTING_LAYERS ?= Metal2-Metal5
+# signal wire estimates per corner, against extraction (flow/setup.tcl)
+WIRE_ESTIMATE_SCALE ?= slow 1.3 fast 1.0
 LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 CLOCK_GATE_SPAN ?= 400
 CLOCK_GATE_MIN ?= 32
@@ -85,8 +87,6 @@ ECO_HOLD_MARGIN ?= 0.03
 ECO_HOLD_ROUNDS ?= 4
 ECO_SETUP_RESERVE ?= 1.0
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
-# wire estimates of the nets an ECO touches, per corner, against extraction
-ECO_ESTIMATE_SCALE ?= slow 1.3 fast 1.0
 # clock sink slew at the slow corner above which an ECO splits the leaf net
 CLOCK_SLEW_SLOW ?= 0.16
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

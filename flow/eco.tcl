@@ -11,27 +11,14 @@ apply_parasitics
 dont_use
 set block [ord::get_db_block]
 
-# A net that a repair touches loses its extracted parasitics and is
-# estimated again from its Steiner tree. On run r08's final database the
-# extracted wire capacitance of nets between 30 and 200 fF was 1.09 to 1.22
-# times that estimate (median), and sign-off scales it by 1.12 at the slow
-# corner, so the estimate is scaled here per corner (ECO_ESTIMATE_SCALE).
-set rc_file [open $::env(RC_SETTINGS)]
-if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> wire_r wire_c]} {
-    fail "no signal wire resistance and capacitance in $::env(RC_SETTINGS)"
-}
-close $rc_file
-foreach {scene scale} $::env(ECO_ESTIMATE_SCALE) {
-    set_wire_rc -corner $scene -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
-}
-
 # Without an estimate in place, a net that a repair creates or changes is
 # timed with no wire at all (EST-0027, "using wire load models"): the ECO of
 # run r08 read -0.05 ns after repair and sign-off -0.71 ns once the same
 # nets were routed. The placement estimate is made first, so that those
-# nets get the scaled estimate, and the extracted wires then replace it on
-# every net that the SPEF holds. Fillers go first: removing them after the
-# estimate leaves it stale, and the next repair stops (EST-0104).
+# nets get the scaled estimate of apply_parasitics, and the extracted wires
+# then replace it on every net that the SPEF holds. Fillers go first:
+# removing them after the estimate leaves it stale, and the next repair
+# stops (EST-0104).
 remove_fillers
 estimate_parasitics -placement
 

@@ -63,9 +63,24 @@ proc check_constraints {} {
     }
 }
 
+# The kit's wire resistance and capacitance per micron, with the signal
+# wires scaled per corner (WIRE_ESTIMATE_SCALE). On run r08's final
+# database the extracted capacitance of nets between 30 and 200 fF was 1.09
+# to 1.22 times the placement estimate (median), and sign-off scales the
+# extraction by 1.12 at the slow corner: an unscaled estimate let placement
+# and the tree close setup that routing then missed by 2.2 ns.
 proc apply_parasitics {} {
     source $::env(RC_SETTINGS)
     set_routing_layers -signal $::env(ROUTING_LAYERS)
+    set rc_file [open $::env(RC_SETTINGS)]
+    set found [regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> wire_r wire_c]
+    close $rc_file
+    if {!$found} {
+        fail "no signal wire resistance and capacitance in $::env(RC_SETTINGS)"
+    }
+    foreach {scene scale} $::env(WIRE_ESTIMATE_SCALE) {
+        set_wire_rc -corner $scene -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
+    }
 }
 
 proc dont_use {} {
