@@ -108,7 +108,11 @@ dict for {net pins} $slow_sinks {
 # setup and electrical repair on the extracted wires, which repair_timing
 # handles in under a minute here
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup repair by sizing and pin swaps only: with estimates on the touched
+# nets, its buffering strung 45 single buffers along one path in a trial
+# round on run r08's database (r10), which then missed by 2.2 ns once
+# routed. Removing such runs in the ECO crashed the router's callback.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 slacks "setup repaired"
 
 # Hold misses are mended by hand: repair_timing stalled at its first hold
