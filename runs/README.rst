@@ -117,6 +117,33 @@ at the stage reached (ideal clocks through r04).
      - 0 (global route)
      - 0 router markers; drc not run
      - 1,048,723
+   * - r09
+     - f34bcc5
+     - make signoff in one piece from a clean clone, full sign-off
+     - -0.576 (sign-off)
+     - -12.73
+     - -0.026 (sign-off, one endpoint)
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 1,050,982
+   * - r10
+     - f34bcc5 to 3ec3be3
+     - ECO trials on r08's database, flow report only
+     - -0.473 and -2.218
+     - -13.1 and -5.1
+     - met
+     - 0 (global route)
+     - not run
+     - 1,050,407 and 1,054,952
+   * - r11
+     - 3ec3be3
+     - scaled wire estimates in every stage, to both ECO rounds, flow report only
+     - -0.463
+     - -2.69
+     - +0.021
+     - 0 (global route)
+     - not run
+     - 1,072,272
 
 The testbench and mutant results are in b01. From r05 on, slack is
 measured with the built tree.

@@ -12,49 +12,57 @@ half that rate.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed GDS of run r08 (frame-buffer SRAMs along the
+The picture is the routed GDS of run r09 (frame-buffer SRAMs along the
 north edge, map banks mirrored along the south edge, logic band between
 them, the central channels carrying the point and tile ports).
 
 ## Status
 
-The design is **not signed off**. The flow reaches GDS, hand-off views
-and sign-off through `make signoff`, and the first full sign-off runs are
-r07 and r08 (records in runs/). What is still missed stands in
-signoff/pending with its figure. RTL freeze is declared (specification,
-section RTL freeze), so an RTL change now needs a reason from a report, a
-review or a failing test. The outline is die 3,249.60 x 914.76 um
-(2,972,604 um2), core 3,240.00 x 907.20 um, aspect 3.55.
+The design is **not signed off**. `make signoff` ran in one piece from a
+clean checkout (run r09, commit f34bcc5) to the verdict SIGNOFF FAIL: 24
+checks pass, and what is still missed stands in signoff/pending with its
+figure. runs/signoff.csv holds r09's figures for the record check. RTL
+freeze is declared (specification, section RTL freeze), so an RTL change
+now needs a reason from a report, a review or a failing test. The outline
+is die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um,
+aspect 3.55.
+
+The flow on main (commit 3ec3be3 and later) differs from r09's in the
+wire estimates and the ECO (runs r10 and r11); r11 ran it to a finished
+database with setup at -0.463 ns in the flow's report, and has not been
+through sign-off.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 115 MHz (8.695 ns), setup met at the slow corner | -0.71 ns on 116 endpoints (open) | r08, 41c35b3 |
-| hold met at the slow and fast corners, both modes | met, worst +0.002 ns | r08, 41c35b3 |
-| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; shift met at every corner | r08 |
-| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | in the SDC from the mean clock arrival; sign-off sdc and constrained pass | r08 |
-| slew, capacitance and fanout limits | 40 slew and 74 capacitance misses at the slow corner, 37 SRAM read data pins over 64 fF at typical (open) | r08 |
-| clock pin slew at most 150 ps at typical | 3 of 5,956 pins at up to 155.9 ps (open) | r08 |
-| static IR drop 3% per rail | 0.09% (1.02 mV), fed at the 129 TopMetal1 pin shapes of each rail; power 64.1 mW in the workload run | r08 |
-| DRC, LVS, antennas | DRC passes on r07 (not run on r08, same floorplan); LVS and antennas pass on r08 | r07, r08 |
-| starting utilization 51% (synthesized cells with scan over core less SRAMs) | 50.73% | r08, utilization script |
-| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r08 |
-| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 79,597 logic cells synthesized; 72,911 placed cells; sign-off size passes | r01, r08 |
-| SRAM clock pins about 0.5 ns ahead of the registers around them | 0.42 to 0.68 ns at the slow corner | r08, clock report |
-| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist | r08, scan shift |
-| no control output unknown after reset | pass | r08, four-state |
-| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | b01, bench workload |
-| testbench, gate-level runs, equivalence | 12 of 12 runs; gatesim, equiv and rtl pass | r08 |
-| mutants 85% caught, 70% in control logic | 25 of 30 (open), 17 of 20 | r07 |
-| coverage 90% of lines and branches (in CI) | 99.6% lines, 98.9% branches | r07 |
+| core clock 115 MHz (8.695 ns), setup met at the slow corner | -0.576 ns on 81 endpoints (open); flow report -0.463 ns in r11 | r09, f34bcc5 |
+| hold met at every corner, both modes | -0.026 ns fast and -0.004 ns typical on one endpoint (open); shift met | r09 |
+| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; shift met at every corner | r09 |
+| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | in the SDC from the mean clock arrival; sign-off sdc and constrained pass | r09 |
+| slew, capacitance and fanout limits | 27 slew and 4 capacitance misses at the slow corner, 2 capacitance misses at typical and fast (open); SRAM read data pins pass | r09 |
+| clock pin slew at most 150 ps at typical | 109.6 ps worst | r09 |
+| static IR drop 3% per rail | 0.086% (1.03 mV), fed at the 129 TopMetal1 pin shapes of each rail; power 64.2 mW in the workload run | r09 |
+| DRC, LVS, antennas | pass | r09 |
+| starting utilization 51% (synthesized cells with scan over core less SRAMs) | 50.73% | r09, utilization script |
+| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r09 |
+| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 54,210 logic cells in sign-off's count; 73,086 placed cells; sign-off size passes | r09 |
+| SRAM clock pins about 0.5 ns ahead of the registers around them | 0.43 to 0.69 ns at the slow corner | r09, clock report |
+| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist | r09, scan shift |
+| no control output unknown after reset | pass | r09, four-state |
+| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | r09, bench |
+| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | r09 |
+| mutants 85% caught, 70% in control logic | 25 of 30 (open), 85% in control logic | r09 |
+| coverage 90% of lines and branches (in CI) | 99.6% lines, 98.9% branches | r09 |
 
-Sign-off of r08 (`build/signoff-r08`) ran every check but drc and
-mutants: 22 pass, and slack, electrical and clocks fail as listed in
-signoff/pending. `make signoff` has not yet been run in one piece from a
-clean checkout: r07 and r08 ran its stages in turn while the routing, ECO
-and finishing scripts were corrected between them (records in runs/).
+In r09 the lock check had no locked limits beside the clone and compared
+nothing (not applicable); signoff/mosaicker.limits.toml equals the locked
+file.
 
 The block is flat, so the timing of a hierarchy across levels does not
 apply and no script of the project measures it.
+
+Known weakness of the hand-off views: they are written from the
+functional SDC, whose set_driving_cell on every input includes the clock
+ports, so the buffer's delay is counted into the views' clock arcs.
 
 ## Building and testing
 
@@ -69,7 +77,7 @@ sign-off and is required.
 | `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the four-state reset run and its failing demonstration, the flow through placement, early sign-off of the placed database, and the floorplan and scan chain check with its broken-floorplan demonstration |
 | `make signoff` | the whole block from a clean checkout to GDS and hand-off views, then `signoff run` in full and the project's own scripts (utilization, clock report, four-state, scan shift), each with its failing demonstration |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to runs/signoff.csv for the record check (commit the file) |
-| `make place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/` |
+| `make place`, `cts`, `grt`, `route`, `eco`, `eco2`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
 
