@@ -8,6 +8,7 @@ SHELL := bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+.PHONY: lm-utilization lm-utilization-fault lm-four-state lm-sram-activity
 .PHONY: openroad-script all synth floorplan pdn place cts grt route eco eco2 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault sram-activity sram-activity-fault check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault lm-signoff-intake lm-source signoff-intake signoff-early model-test cases ci clean FORCE
@@ -280,14 +281,22 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 	test "$$(grep -c '^chain [1-6]: FAIL' $(BUILD)/scan-shift/fault.log)" -eq 6
 	test "$$(grep -c '^chain [07]: PASS' $(BUILD)/scan-shift/fault.log)" -eq 2
 
-# the whole block from a clean checkout: GDS, the sign-off command and the
-# project's own scripts, each run whatever the others gave
+# Both revisions from a clean checkout: GDS and views of each, the sign-off
+# command on each configuration, side by side, and the project's own scripts
+# on each build, each run whatever the others gave. With make -j2 the final
+# revision's stages run beside the base's once the base's grid is built.
 SIGNOFF_SCRIPTS := utilization utilization-fault clock-report clock-report-fault \
     four-state four-state-fault scan-shift scan-shift-fault sram-activity sram-activity-fault
-signoff: views
+LM_SIGNOFF_SCRIPTS := lm-utilization lm-utilization-fault lm-clock-report lm-clock-report-fault \
+    lm-four-state lm-scan-shift lm-scan-shift-fault lm-sram-activity
+LM_SIGNOFF_JOBS ?= 7
+signoff: views lm-views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_lm.toml -j $(LM_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LM_BUILD)/signoff.log 2>&1 & final=$$!; \
+	wait $$base || status=1; cat $(BUILD)/signoff.log; \
+	wait $$final || status=1; cat $(LM_BUILD)/signoff.log; \
+	for script in $(SIGNOFF_SCRIPTS) $(LM_SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$script || { echo "$$script failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -309,7 +318,8 @@ openroad-script:
 
 # the final revision's sources: the tracked files with its patches applied,
 # read through DESIGN_JSON=eco/design_lm.json
-LM_SOURCE := build/mosaicker_lm/src
+LM_BUILD := build/mosaicker_lm
+LM_SOURCE := $(LM_BUILD)/src
 LM_PATCHES := eco/mosaicker_lm.patch eco/mosaicker_lm_tb.patch
 
 .PHONY: lm-source
@@ -321,10 +331,29 @@ lm-source:
 
 # the final revision, built beside the base from the base's floorplan stage:
 # make lm-place, lm-views and so on
-LM_MAKE := $(MAKE) --no-print-directory BUILD=build/mosaicker_lm DESIGN_JSON=eco/design_lm.json \
+LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
+
+# The final revision's own checks. Its utilization is held to about 55%,
+# the requirements' starting figure for it; judged against the base's 51%
+# it must fail. Its four-state run uses its own copy of the bench, and its
+# sram activity run its own bench files, defines and cases.
+LM_UTILIZATION_RANGE ?= 52.5 57.5
+lm-utilization: lm-finish
+	CHECK_DB=$(LM_BUILD)/final/$(DESIGN).odb CHECK_RANGE="$(LM_UTILIZATION_RANGE)" $(OPENROAD) scripts/utilization.tcl
+
+lm-utilization-fault: lm-finish
+	if CHECK_DB=$(LM_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl; then \
+	    echo "the utilization check passed the final revision against the base's target"; exit 1; \
+	fi
+
+lm-four-state: lm-source
+	cd $(LM_SOURCE) && scripts/four_state.sh $(abspath $(LM_BUILD))/four-state
+
+lm-sram-activity: lm-source
+	DESIGN_JSON=eco/design_lm.json scripts/sram_activity.sh $(LM_BUILD)/sram-activity
 
 # the final revision's floorplan is the base's: outline, rows, tracks, grid,
 # pins, macros and blockages; it must reject the base floorplan before its grid

@@ -28,19 +28,23 @@ macro=RM_IHPSG13_1P_512x64_c2_bm_bist
 liberty=("$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib" "$platform/lib/${macro}_typ_1p20V_25C.lib")
 models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
         "$kit/sg13g2_sram/verilog/$macro.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "${liberty[@]}" "${models[@]}" design.json tb/four_state_tb.sv; do
+# DESIGN_JSON names the revision's design file (eco/design_lm.json for the
+# final revision); its bench defines are passed to the elaboration
+design_json=${DESIGN_JSON:-design.json}
+for file in "${liberty[@]}" "${models[@]}" "$design_json" tb/four_state_tb.sv; do
     [[ -f $file ]] || fail "$file not found"
 done
 
 mkdir -p "$build"
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+read -r -a rtl <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")"
+read -r -a defines <<< "$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design_json")"
 
 # Icarus cannot parse the RTL itself (packed array parameters and named
 # assignment patterns), so Yosys elaborates it first. Only proc runs, whose
 # constant folding keeps x, so no unknown is optimized away.
 TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
     read_liberty -lib ${liberty[*]}
-    read_slang --top mosaicker ${rtl[*]}
+    read_slang --top mosaicker ${defines[*]} ${rtl[*]}
     hierarchy -check -top mosaicker
     proc
     simplemap t:\$bwmux

@@ -23,17 +23,21 @@ done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 macro=RM_IHPSG13_1P_512x64_c2_bm_bist
 models=("$kit/sg13g2_sram/verilog/$macro.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "${models[@]}" design.json tb/sram_activity_tb.sv; do
+# DESIGN_JSON names the revision's design file (eco/design_lm.json for the
+# final revision), whose bench files, defines and runs are taken
+design_json=${DESIGN_JSON:-design.json}
+for file in "${models[@]}" "$design_json" tb/sram_activity_tb.sv; do
     [[ -f $file ]] || fail "$file not found"
 done
 
 mkdir -p "$build"
-read -r -a rtl <<< "$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$rtl_dir/', 1) for f in json.load(open('design.json'))['files']))")"
-read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+read -r -a rtl <<< "$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$rtl_dir/', 1) for f in json.load(open('$design_json'))['files']))")"
+read -r -a bench <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")"
+read -r -a defines <<< "$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design_json")"
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-    -Wno-ZERODLY -DFUNCTIONAL -j 8 --top-module sram_activity_tb --Mdir "$build/obj" -o activity \
+    -Wno-ZERODLY -DFUNCTIONAL "${defines[@]}" -j 8 --top-module sram_activity_tb --Mdir "$build/obj" -o activity \
     "${models[@]}" "${rtl[@]}" "${bench[@]}" tb/sram_activity_tb.sv > "$build/compile.log" 2>&1 \
     || { grep -m 20 -i error "$build/compile.log"; fail "compilation failed, see $build/compile.log"; }
 

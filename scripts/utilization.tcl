@@ -40,7 +40,17 @@ puts [format "sram area            %12.1f um2" $macro_area]
 # below the target, by less than a row's share
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_share [expr {$utilization * double([$core dx]) * $row_height / $units / $units / ($core_area - $macro_area)}]
-if {$utilization <= $target + 0.01 && $utilization >= $target - $row_share - 0.01} {
+# CHECK_RANGE "LOW HIGH" holds the figure to a range instead, for the final
+# revision, whose netlist fills the frozen outline to about 55%
+if {[info exists ::env(CHECK_RANGE)]} {
+    lassign $::env(CHECK_RANGE) low high
+    if {$utilization >= $low && $utilization <= $high} {
+        puts [format "PASS utilization %.2f%%, range %s%% to %s%%" $utilization $low $high]
+    } else {
+        puts [format "FAIL utilization %.2f%%, range %s%% to %s%%" $utilization $low $high]
+        exit 1
+    }
+} elseif {$utilization <= $target + 0.01 && $utilization >= $target - $row_share - 0.01} {
     puts [format "PASS utilization %.2f%%, target %s%%" $utilization $target]
 } else {
     puts [format "FAIL utilization %.2f%%, target %s%%" $utilization $target]
