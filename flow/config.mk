@@ -70,6 +70,12 @@ MACRO_ARRAY_OFFSET ?= 50.0
 
 # placement
 PLACE_DENSITY ?= 0.70
+# 1: routability-driven global placement; with 0 the placer diverged and fell
+# back to a snapshot at 22% overflow in trial r14b
+GPL_ROUTABILITY ?= 1
+# lane anchors of global placement (flow/place.tcl)
+LANE_ANCHOR_WIDTH ?= 400
+LANE_ANCHOR_PITCH ?= 10
 SETUP_MARGIN ?= 0.05
 # slew and capacitance margin (%) of electrical repair ahead of routing,
 # for the routed wires that the scaled estimate still misses

@@ -19,9 +19,62 @@ foreach bterm [$block getBTerms] {
         -buffer_name input_$name -net_name ${name}_buffered
 }
 
+# Lane anchors. Without them the placer put both fusion lanes at the east
+# end of the band (runs r12 and r13: lane 0's registers at x 2,500 to 3,100
+# um, its banks 0 and 1 at x 0 to 1,569 um), so lane 0's bank select and
+# read data select crossed half the block inside one stage. A fence stopped
+# the placer (GPL-0305) and holding spread registers pulled the stages apart
+# (r12). Here each lane register's output net gets one extra load, a fixed
+# buffer in a grid of LANE_ANCHOR_PITCH centred over the lane's two banks
+# and LANE_ANCHOR_WIDTH wide, just inside the band above the map row. The
+# pull is one net among each register's own, so the lane's stages keep
+# their order; the anchors are removed again right after global placement.
+set anchor_master [[ord::get_db] findMaster sg13g2_buf_1]
+set banks [find_macros $::env(MAP_PATTERN)]
+set anchors {}
+set lanes 0
+while 1 {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        if {[string first "g_fusion_lane\[$lanes\]." [string map {\\ {}} [$inst getName]]] != 0} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend members [$iterm getNet]
+            }
+        }
+    }
+    if {![llength $members]} break
+    set first [lindex $banks [expr {2 * $lanes}]]
+    set last [lindex $banks [expr {2 * $lanes + 1}]]
+    set centre [expr {([[$first getBBox] xMin] + [[$last getBBox] xMax]) / 2}]
+    set bottom [expr {[[$first getBBox] yMax] + [dbu 20]}]
+    set pitch [dbu $::env(LANE_ANCHOR_PITCH)]
+    set columns [expr {int($::env(LANE_ANCHOR_WIDTH) / $::env(LANE_ANCHOR_PITCH))}]
+    set left [expr {$centre - $columns * $pitch / 2}]
+    set index 0
+    foreach net $members {
+        set anchor [odb::dbInst_create $block $anchor_master lane_anchor_${lanes}_$index]
+        [$anchor findITerm A] connect $net
+        $anchor setLocation [expr {$left + ($index % $columns) * $pitch}] [expr {$bottom + ($index / $columns) * $pitch}]
+        $anchor setPlacementStatus FIRM
+        lappend anchors $anchor
+        incr index
+    }
+    puts [format "lane %d: %d register outputs anchored around x %.1f um, from y %.1f um" $lanes $index [microns $centre] [microns $bottom]]
+    incr lanes
+}
+
 # global placement
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+if {$::env(GPL_ROUTABILITY)} {
+    global_placement -density $::env(PLACE_DENSITY) -routability_driven
+} else {
+    global_placement -density $::env(PLACE_DENSITY)
+}
 elapsed "global placement"
+foreach anchor $anchors {
+    odb::dbInst_destroy $anchor
+}
 
 # the placer spreads tie cells far from their single load, so each goes back
 # beside its load before legalization; an sram pin tied from afar breaks slew
