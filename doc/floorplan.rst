@@ -141,6 +141,21 @@ clk stands at the centre of the north channel. A 98 um channel holds 102
 slots on each of its two layers, and the west span holds about 417, so no
 edge is more than two thirds full.
 
+Lane placement
+--------------
+
+Each fusion lane serves a pair of map banks and must sit beside them, so
+that its bank select and read data select stay local. Left to itself, the
+global placer put both lanes at the east end of the band (run r14, flow of
+commit 3874163: lane 0's registers at a median x of 2,632 um, over bank 3).
+During global placement, the output net of every lane register therefore
+carries one extra load, a fixed buffer in a 10 um grid 400 um wide, centred
+over the lane's two banks and 20 um inside the band above the map row
+(LANE_ANCHOR_WIDTH, LANE_ANCHOR_PITCH). The anchors are removed right after
+global placement, before any repair, so no netlist of the flow holds them.
+Lane 0's registers then lie at a median x of 824 um and lane 1's at 2,295
+um (run r14a; see the run record of r14).
+
 Power grid
 ----------
 

@@ -180,6 +180,33 @@ at the stage reached (ideal clocks through r04).
      - 1 (estimate)
      - not run
      - 1,016,412 (placed)
+   * - r14c
+     - 3874163 with a trial change
+     - timing-driven global placement, stopped at placement's repair
+     - -23.0 (repair's start)
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - r14b
+     - 3874163 with a trial change
+     - lane anchors without the routability mode, placement
+     - -0.196 (placement)
+     - -2.08
+     - -0.124
+     - 0 (estimate)
+     - not run
+     - 980,197
+   * - r14a
+     - 44a3941
+     - lane anchors with the routability mode, to global route
+     - -0.090 (placement), -0.126 (tree), -0.038 (global route)
+     - -1.61 (placement), -0.63 (tree)
+     - +0.046 (tree)
+     - 0
+     - not run
+     - 1,062,418 (tree)
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

@@ -1,0 +1,99 @@
+Run r14: the fusion lanes anchored over their banks
+=====================================================
+
+Run r13's worst path was lane 0's bank select into its read data select,
+because both fusion lanes were placed at the east end of the band, far from
+banks 0 and 1. Two ways to hold the lanes in place had failed at placement
+in run r12 (a fence, GPL-0305, and spread registers held in place, -6.93
+ns). This run first rebuilt commit 3874163's flow on a new build machine
+through the clock tree, which reproduced r12's figures, and then tried
+three placements from the same grid database, each in a build folder of
+its own at 4 threads.
+
+Where the lanes were
+--------------------
+
+Register positions by unit in the placed database (x of the lower left
+corner, in um; banks 0 and 1 span x 0 to 1,569, banks 2 and 3 x 1,671 to
+3,240):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flow of 3874163, x p10 / p50 / p90
+     - anchored (r14a), x p10 / p50 / p90
+   * - g_fusion_lane[0] (447 registers)
+     - 1,271 / 2,632 / 2,864
+     - 481 / 824 / 1,399
+   * - g_fusion_lane[1] (429 registers)
+     - 1,987 / 2,711 / 3,028
+     - 1,929 / 2,295 / 2,631
+   * - lane 0's read data registers
+     - 561 / 1,499 / 2,156
+     - 
+   * - u_registration (1,223 registers)
+     - 1,048 / 2,355 / 3,035
+     - 
+
+The global placer's log also showed that the placement of 3874163 never
+converged: its routability mode inflated cells seven times, and then the
+Nesterov loop diverged and fell back to a snapshot at 21.7% overflow
+(``GPL-0999 Revert to iter: 2229 overflow: 0.217``), which detailed
+placement then legalized.
+
+Trials
+------
+
+r14c, timing-driven global placement without the routability mode. The
+placer's own repair added 11.9% of area, reported a worst slack of -8.7 ns
+on its virtual repair, and placement's timing repair then started from
+-23.0 ns (``fuse_write_data[23]_reg/D``). It was stopped there.
+
+r14b, lane anchors without the routability mode. Each lane register's
+output net gets one extra load, a fixed buffer in a grid of 10 um centred
+over the lane's two banks, 400 um wide, 20 um inside the band above the
+map row; the anchors are removed right after global placement. The lanes
+came to their banks (lane 0 at x 846 median, lane 1 at 2,291), but the
+placer diverged again and fell back to a snapshot at 22.1% overflow.
+
+r14a, lane anchors with the routability mode, as in the flow. The placer
+converged without a fallback (``Final placement area: 1022569.77
+(+4.21%)``), and the lanes stand beside their banks (table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - flow of 3874163 (this machine; r12 gave the same)
+     - r14b
+     - r14a
+   * - placement, setup (ideal clocks)
+     - -0.373 ns, TNS -7.09 ns
+     - -0.196 ns, TNS -2.08 ns
+     - -0.090 ns, TNS -1.61 ns
+   * - placement, congestion estimate
+     - 0 overflow
+     - 0 overflow, 47.75%
+     - 0 overflow, 47.29%
+   * - clock tree, setup
+     - -0.287 ns, TNS -1.83 ns
+     - not run
+     - -0.126 ns, TNS -0.63 ns
+   * - clock tree, hold and electrical
+     - met, none
+     - 
+     - met (+0.046 ns fast), none
+   * - global route (r14a only)
+     - 
+     - 
+     - setup -0.038 ns, hold -0.085 ns before the ECO, 0 overflow
+
+r14a's placement became the flow (commit 44a3941). Its worst paths after
+the tree are no longer in the lanes: they are the AXI4-Lite request's
+crossing into the clk domain (``request_reg`` to ``range_max[5]_reg``,
+-0.13 ns, through a hold delay cell and five fanout buffers) and, at
+placement, the solver's multiplier.
+
+Stage times at 4 threads: placement 813 s (3874163), 703 s (r14a); clock
+tree 482 s and 462 s.
