@@ -331,8 +331,13 @@ lm-source:
 
 # the final revision, built beside the base from the base's floorplan stage:
 # make lm-place, lm-views and so on
+# The final revision's global routing left 35 gcells one track over (7 on
+# Metal3, 28 on Metal5) in the gcell column of the VDD strap at x 1,341 um,
+# where its via stack's pads take tracks mid-band (run l02), with the base's
+# adjustments; it holds back 0.05 less on Metal3 and Metal5.
+LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
-    FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb
+    FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)'
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 
