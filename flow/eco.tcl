@@ -14,32 +14,13 @@ set block [ord::get_db_block]
 # Without an estimate in place, a net that a repair creates or changes is
 # timed with no wire at all (EST-0027, "using wire load models"): the ECO of
 # run r08 read -0.05 ns after repair and sign-off -0.71 ns once the same
-# nets were routed. A placement estimate, tried next, missed the reroute:
-# in run r13 the round's own view read +0.026 ns after its repairs, and its
-# 1,554 rerouted nets then read -0.673 ns, with long detoured wires behind
-# the small cells that sizing had chosen. So every net is first routed
-# globally, and the nets that the repairs touch are timed on their own
-# incremental global routes, with the kit's layer capacitance scaled per
-# corner as the extraction is (SLOW_RC_SCALE, FAST_RC_SCALE); the SPEF read
-# after that still holds the untouched nets. Fillers go first: removing them after the estimate leaves
-# it stale, and the next repair stops (EST-0104).
+# nets were routed. The placement estimate is made first, so that those
+# nets get the scaled estimate of apply_parasitics, and the extracted wires
+# then replace it on every net that the SPEF holds. Fillers go first:
+# removing them after the estimate leaves it stale, and the next repair
+# stops (EST-0104).
 remove_fillers
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $::env(GRT_ITERATIONS)
-set rc_file [open $::env(RC_SETTINGS)]
-set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} [read $rc_file]]
-close $rc_file
-if {![llength $layer_rc]} {
-    fail "no layer resistance and capacitance in $::env(RC_SETTINGS)"
-}
-foreach {scene scale} [list slow $::env(SLOW_RC_SCALE) fast $::env(FAST_RC_SCALE)] {
-    foreach {line layer resistance capacitance} $layer_rc {
-        set_layer_rc -corner $scene -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    }
-}
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # slack on the extracted wires of the routed database
 foreach scene {slow fast} {
@@ -67,7 +48,6 @@ proc net_pins {} {
     return $found
 }
 set before [net_pins]
-global_route -start_incremental
 
 # repair_design leaves an SRAM read data net over the pin's capacitance
 # limit (runs r07 and r08), so each such net gets a buffer placed against
@@ -160,44 +140,21 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
             }
         }
     }
-    # Every pin's cell is chosen before any is inserted, and the cells are
-    # made in the database directly: with the global routes incremental,
-    # each insert_buffer legalized the whole block (20 to 40 s a pin in a
-    # trial on run r14's global route database). The detailed placement
-    # after the rounds legalizes them all at once.
     set skipped 0
-    set plan {}
     foreach {name pin} $pins {
         set setup [get_property $pin slack_max]
         if {$setup >= $::env(ECO_SETUP_RESERVE)} {
-            lappend plan $pin $::env(ECO_DELAY_CELL)
+            set cell $::env(ECO_DELAY_CELL)
         } elseif {$setup >= $::env(ECO_BUFFER_RESERVE)} {
-            lappend plan $pin $::env(ECO_HOLD_BUFFER)
+            set cell $::env(ECO_HOLD_BUFFER)
         } else {
             puts [format "  %s kept for setup, %.3f ns" $name $setup]
             incr skipped
+            continue
         }
-    }
-    foreach {pin cell} $plan {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        set master [[ord::get_db] findMaster $cell]
-        set buffer [odb::dbInst_create $block $master ${to}_hold_$added]
-        set feed [odb::dbNet_create $block ${to}_hold_net_$added]
-        $feed setSigType SIGNAL
-        $iterm disconnect
-        $iterm connect $feed
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            if {[$mterm getIoType] eq "INPUT"} {
-                [$buffer findITerm [$mterm getName]] connect $net
-            } elseif {[$mterm getIoType] eq "OUTPUT"} {
-                [$buffer findITerm [$mterm getName]] connect $feed
-            }
-        }
-        lassign [$iterm getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set net [get_nets -of_objects $pin]
+        insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell $cell \
+            -buffer_name ${to}_hold_$added -net_name ${to}_hold_net_$added
         incr added
     }
     puts "round $round: [dict size $pins] pins short of hold, $skipped kept for setup"
@@ -221,8 +178,10 @@ dict for {name pins} $after {
     }
 }
 puts "$rerouted nets rerouted"
-global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -verbose
-slacks "touched nets on their global routes"
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose
 # rerouted long nets can break antenna rules again, so diodes and the
 # router follow until they hold
 set rounds 0

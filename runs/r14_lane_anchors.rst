@@ -97,3 +97,25 @@ placement, the solver's multiplier.
 
 Stage times at 4 threads: placement 813 s (3874163), 703 s (r14a); clock
 tree 482 s and 462 s.
+
+ECO on global routes, tried and withdrawn
+-----------------------------------------
+
+Commit bca46a0 made the ECO round time the nets it touches on incremental
+global routes, with the layer capacitance scaled per corner, instead of
+placement estimates. On r14a's global-route database (a trial with no
+SPEF) the round ran to its reroute, once each hold cell was made in the
+database directly: with the routes incremental, every insert_buffer
+legalized the whole block (20 to 40 s a cell). On r14a's routed database
+it failed twice. insert_buffer against an SRAM pin crashed the legalizer
+(signal 8 in ``dpl::Opendp::pointOffMacro``), and once those buffers came
+ahead of the global route, repair_design stopped on a net whose global
+route reached only one of its two pins::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_214144_/Y'
+   and net '_015783_' at grid (1551600, 406800): found route to 1 pins, expected 2
+
+The global route of the routed database had left about a thousand pins
+without a route (``EST-0026 Missing route to pin``). The ECO went back to
+the placement estimate of 44a3941, and the second round repairs what the
+first round's reroute leaves, on its own extraction.
