@@ -207,6 +207,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - not run
      - 1,062,418 (tree)
+   * - r14
+     - 44a3941 (route), f667c54 (ECO)
+     - r14a's global route, detailed route and the first ECO round
+     - -0.701 (routed, extracted), -0.228 (after the first ECO round)
+     - -0.64 (after the first ECO round)
+     - -0.003 (after the first ECO round)
+     - 0
+     - 0 (router)
+     - 
+   * - l02
+     - c907b59
+     - final revision: anchored placement, tree, global and detailed route
+     - -0.183 (placement), +0.036 (tree), +0.090 (global route)
+     - -3.48 (placement), 0 (tree)
+     - +0.051 (tree)
+     - 35 with the base's adjustments, then 0
+     - 0 (router)
+     - 1,093,381 (tree)
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

@@ -119,3 +119,35 @@ The global route of the routed database had left about a thousand pins
 without a route (``EST-0026 Missing route to pin``). The ECO went back to
 the placement estimate of 44a3941, and the second round repairs what the
 first round's reroute leaves, on its own extraction.
+
+Routing and the first ECO round
+-------------------------------
+
+r14a's global route database was routed (3,098 s at 8 threads, no
+violation left, antennas clean after the router's own repair rounds) and
+extracted. The worst path was no longer in the lanes but a long wire
+behind a small cell:
+
+.. code-block:: text
+
+     5    0.261    1.652    1.219    4.661 ^ fanout12722/X (sg13g2_buf_1)
+     1    0.194    1.253    1.049   10.272 ^ _226286_/Y (sg13g2_nor2_2)
+                   0.207    0.011   10.931 ^ u_map_store.u_bank_3.u_macro/A_REN
+                                    -0.701   slack (VIOLATED)
+
+The first ECO round (commit f667c54, 3,262 s) resized 55 cells, buffered
+two SRAM inputs and split two clock leaf nets; its own view read -0.062
+ns after setup repair and +0.030 ns of hold after 85 delay cells. It
+rerouted 1,060 nets. Its result, extracted, read -0.228 ns (TNS -0.64 ns),
+hold -0.003 ns at the fast corner and +0.004 ns at the slow one. The worst
+path then lay inside lane 1, again behind small cells on long wires:
+
+.. code-block:: text
+
+     2    0.181    1.170    0.935    4.168 ^ _145471_/Y (sg13g2_nor2_2)
+     1    0.111    1.456    1.427    7.368 ^ _145685_/Y (sg13g2_xnor2_1)
+                                    10.795   data arrival time
+                                    -0.228   slack (VIOLATED)
+
+Against run r13 (routed -0.823 ns, -0.673 ns after the first round), the
+anchored lanes left 0.445 ns less to repair after the round.

@@ -1,0 +1,54 @@
+Run l02: the final revision through the tree, global and detailed routing
+=========================================================================
+
+The final revision was built with the lane anchors of run r14a (commit
+44a3941 and on), in the base build's frozen floorplan and grid, with
+``make lm-place`` and the later stages at 4 threads (8 for routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - l01 (without anchors)
+     - l02
+   * - placement, setup (ideal clocks)
+     - -0.214 ns, TNS -7.42 ns
+     - -0.183 ns, TNS -3.48 ns
+   * - lane registers, median x
+     - lane 0 at 2,564 um, lane 1 at 2,662 um
+     - lane 0 at 774 um, lane 1 at 2,302 um
+   * - clock tree
+     - -0.405 ns, TNS -1.96 ns (this session, before the anchors)
+     - setup +0.036 ns, hold +0.051 ns fast, no electrical miss
+   * - global route, with the base's adjustments
+     - 
+     - stopped: 35 gcells over (GRT-0116)
+   * - global route, Metal3 0.40 and Metal5 0.05
+     - 
+     - setup +0.090 ns, hold -0.020 ns before the ECO, no overflow
+
+The placer diverged in this run and fell back to a snapshot (``GPL-0999
+Revert to iter: 1035 overflow: 0.215``), as it did for the base without
+anchors; the final revision's placement was not made to converge.
+
+With the base's layer adjustments (0.45 on Metal3, 0.1 on Metal5), global
+routing left 35 gcells one track over, 7 on Metal3 and 28 on Metal5,
+nearly all in the gcell column x 1,339.2 to 1,346.4 um from y 245 to 698
+um:
+
+.. code-block:: text
+
+   Metal3          297770        214019           71.87%             1 /  0 /  7
+   Metal5          494640        283923           57.40%             1 /  0 / 28
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+That column holds the VDD strap at x 1,340.4 to 1,342.4 um, whose via
+stack puts a pad on Metal5 (1.93 x 0.62 um) at every rail, every 7.56 um,
+in the middle of the band where the east-west traffic between the lanes,
+the solver and registration crosses. The final revision holds back 0.05
+less on Metal3 and Metal5 (LM_LAYER_ADJUSTMENTS in the Makefile, commit
+c907b59), which freed about one track in those gcells; the base keeps its
+own adjustments, with which its global route had no overflow.
+
+Detailed routing took 4,871 s at 8 threads, with three antenna repair
+rounds (13, then 1 violation after the first two).
