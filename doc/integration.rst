@@ -78,6 +78,52 @@ drives at most 15 fF. Input and output delays are those of the
 specification's targets (point input 3.5 ns, tile port 3.9 ns, guidance
 4.7 ns, AXI4-Lite 8.7 ns on axi_clk).
 
+Port budgets against the Liberty view
+-------------------------------------
+
+The table gives each port group's worst figure in the base revision's
+slow-corner Liberty view of run r14 (``scripts/port_figures.py``, which
+reads handoff/mosaicker_slow.lib). The view counts from the clock pin, and
+the budgets from the mean clock arrival at the registers, so the figures
+are moved by the mean arrival that the clock report gave for r14 at the
+slow corner: 2.592 ns for clk and 2.405 ns for axi_clk. The block's share
+is the period less the budget outside it. An input's setup figure is the
+latest that its data may arrive after the mean clock arrival, less the
+share; an output's figure is its latest clock-to-output delay after the
+mean arrival. Every group is within its share. The final revision's view
+has not been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock, budget outside, share
+     - slow view: input setup or latest output, ns
+   * - pt_data, pt_valid, pt_last (in)
+     - clk, 3.5, 5.195
+     - setup 4.083, 4.308, 1.788
+   * - pt_ready (out)
+     - clk, 3.5, 5.195
+     - 2.152
+   * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
+     - clk, 3.9, 4.795
+     - setup 3.418, 4.024, 2.639, 4.260
+   * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
+     - clk, 3.9, 4.795
+     - 2.791, 2.337, 2.076, 2.114
+   * - gd_ready (in)
+     - clk, 4.7, 3.995
+     - setup 1.198
+   * - gd_data, gd_valid (out)
+     - clk, 4.7, 3.995
+     - 2.257, 2.673
+   * - s_axi_* inputs
+     - axi_clk, 8.7, 8.690
+     - setup 2.359 at most (s_axi_wvalid)
+   * - s_axi_* outputs
+     - axi_clk, 8.7, 8.690
+     - 2.068 at most (s_axi_rdata)
+
 Power
 -----
 
