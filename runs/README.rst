@@ -216,10 +216,19 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router)
      - 
+   * - r14, r14s
+     - f667c54
+     - second ECO round, finish, GDS and views; full sign-off (r14s)
+     - +0.022 (sign-off); -0.031 (flow report)
+     - 0 (sign-off)
+     - +0.004 (sign-off, fast corner)
+     - 0
+     - not finished
+     - 1,072,909
    * - l02
      - c907b59
-     - final revision: anchored placement, tree, global and detailed route
-     - -0.183 (placement), +0.036 (tree), +0.090 (global route)
+     - final revision: anchored placement, tree, global and detailed route, first ECO round
+     - -0.183 (placement), +0.036 (tree), +0.090 (global route), -1.046 (routed), -0.233 (first ECO round)
      - -3.48 (placement), 0 (tree)
      - +0.051 (tree)
      - 35 with the base's adjustments, then 0

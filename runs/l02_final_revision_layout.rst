@@ -52,3 +52,10 @@ own adjustments, with which its global route had no overflow.
 
 Detailed routing took 4,871 s at 8 threads, with three antenna repair
 rounds (13, then 1 violation after the first two).
+
+The first ECO round (3,013 s) started from -1.046 ns on the routed and
+extracted database (hold -0.027 ns fast), repaired to +0.042 ns in its
+own view with 77 delay cells, and rerouted 1,296 nets. Its result,
+extracted, read -0.233 ns, hold +0.028 ns fast and +0.098 ns slow. The
+second round was running when this record was written; the final
+revision's finishing, views and sign-off have not run.

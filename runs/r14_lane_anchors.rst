@@ -151,3 +151,69 @@ path then lay inside lane 1, again behind small cells on long wires:
 
 Against run r13 (routed -0.823 ns, -0.673 ns after the first round), the
 anchored lanes left 0.445 ns less to repair after the round.
+
+Second ECO round, finish and sign-off (r14s)
+--------------------------------------------
+
+The second round (1,131 s) read -0.228 ns on the first round's
+extraction, repaired it to +0.008 ns in its own view with 6 delay cells
+for hold, and rerouted 204 nets. The finished database's own report read
+setup -0.031 ns on one endpoint (tile_out_ready into tile_out_data[2]_reg,
+an input port path), hold +0.078 ns slow and +0.030 ns fast, and one
+capacitance miss.
+
+r14s is ``signoff run signoff/mosaicker.toml -j 8 --record`` on that
+build, in the checkout beside the locked limits, started while the views
+were written. Its slack, read from its own timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, ns
+     - hold, ns
+   * - func
+     - slow
+     - +0.022
+     - +0.078
+   * - func
+     - typical
+     - +1.918
+     - +0.047
+   * - func
+     - fast
+     - +2.934
+     - +0.004
+   * - shift
+     - slow, typical, fast
+     - +10.920, +14.510, +16.454
+     - +0.078, +0.047, +0.004
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 20 items passed, 221 s
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+       g_fusion_lane[0].u_fusion_lane.map_read_data[86]_reg/Q 301.6 fF (at most 300)
+   FAIL  slack        30 of 37 items passed, 226 s
+     fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+       mosaicker:slack:setup/func/slow_1p08V_125C: remove the row
+   PASS  ir           2 of 2 items passed (0.08% VDD, 0.09% VSS)
+   PASS  lvs          10 of 10 items passed, 1358 s
+
+The slack check's misses are the r13s pending rows, under which nothing
+failed any more; the rows were removed after the run. The remaining
+capacitance pin is 1.6 fF over on a net that the second round rerouted
+after repairing the electrical rules with no margin. Power, routing,
+antennas, grid, macros, crossings, clocks, constraints, equivalence,
+gate-level runs, mutants and coverage passed. DRC had not finished when this record was written.
+
+The project's scripts on the same build: scan shift passed (8 chains, and
+the broken-chain run failed chains 1 to 6 as it should); the utilization
+script failed at 51.44% against 51%; the clock report failed on
+u_frame_buffer.u_sram_3, clocked 0.242 ns ahead of its 111 registers
+(0.3 to 0.7 ns wanted), with the other seven SRAMs 0.426 to 0.653 ns
+ahead, and found the worst paths between the clocks at the slow corner at
++0.468 ns (clk to axi_clk, hold) and +0.678 ns (axi_clk to clk, setup).
+The four-state and SRAM activity runs passed on this RTL earlier in the
+session, with their failing demonstrations.
