@@ -227,8 +227,8 @@ at the stage reached (ideal clocks through r04).
      - 1,072,909
    * - l02
      - c907b59
-     - final revision: anchored placement, tree, global and detailed route, first ECO round
-     - -0.183 (placement), +0.036 (tree), +0.090 (global route), -1.046 (routed), -0.233 (first ECO round)
+     - final revision: anchored placement to GDS; partial sign-off of timing and the frozen floorplan (l02s)
+     - -0.183 (placement), +0.036 (tree), +0.090 (global route), -1.046 (routed), -0.127 (sign-off, 1 endpoint)
      - -3.48 (placement), 0 (tree)
      - +0.051 (tree)
      - 35 with the base's adjustments, then 0

@@ -57,5 +57,30 @@ The first ECO round (3,013 s) started from -1.046 ns on the routed and
 extracted database (hold -0.027 ns fast), repaired to +0.042 ns in its
 own view with 77 delay cells, and rerouted 1,296 nets. Its result,
 extracted, read -0.233 ns, hold +0.028 ns fast and +0.098 ns slow. The
-second round was running when this record was written; the final
-revision's finishing, views and sign-off have not run.
+second round repaired to -0.084 ns in its own view, added 3 delay cells
+and rerouted 125 nets. The finished database's report read setup -0.127
+ns (TNS -0.235 ns), hold +0.098 ns slow and +0.030 ns fast, no electrical
+miss, 78,264 cells and 1,103,514 um2, and its GDS was written. Its
+utilization is 53.25% (utilization script with the range 52.5% to 57.5%,
+PASS).
+
+l02s is ``signoff run signoff/mosaicker_lm.toml --only timing,frozen``
+on that build (a partial run, no sign-off; the layout, deck, power and
+function checks of the final revision's layout have not run):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 72 s
+   PASS  electrical   19 of 19 items passed, 142 s
+   FAIL  slack        29 of 30 items passed, 143 s
+     fail setup/func/slow_1p08V_125C: -0.12703 ns (at least 0),
+       g_fusion_lane[1].u_fusion_lane.current[16]_reg/Q to
+       g_fusion_lane[1].u_fusion_lane.base_elevation_4[8]_reg/D;
+       1 of 13106 endpoints miss, by 0.127 ns in all
+   PASS  clocks       16 of 16 items passed, 315 s
+   figures: period_ns=8.695 setup_slack_ns=-0.12703 hold_slack_ns=0.030085
+
+The flow's report and sign-off agree on the worst path to the
+picosecond. It is a path inside lane 1, as after the base's first ECO
+round; the final revision's views and hand-off Liberty have not been
+built.
