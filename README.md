@@ -48,9 +48,13 @@ Final revision. `mosaicker_lm` passes sign-off's design, bench, coverage
 and mutant checks on its own configuration (CI), and its frozen floorplan
 equals the base's. Run l02 took it with the anchored placement through the
 tree (setup +0.036 ns), global routing (with its own layer adjustments,
-after 35 gcells overflowed with the base's), detailed routing and the
-first ECO round (routed -1.046 ns, -0.233 ns after the round); the second round was running when this was written. It has no sign-off of its layout yet, and its views
-are not built.
+after 35 gcells overflowed with the base's), detailed routing, two ECO
+rounds and its GDS. A partial sign-off of its timing and frozen floorplan
+(l02s, `--only timing,frozen`) passed the frozen outline, pins and pin
+order, the electrical rules and clocks, and missed setup by 0.127 ns on
+one endpoint inside fusion lane 1 (open); hold is met (+0.030 ns). Its
+utilization is 53.25%. Its full sign-off, views and own scripts have not
+run.
 
 RTL freeze is declared (specification, section RTL freeze), so an RTL
 change needs a reason from a report, a review or a failing test. The
