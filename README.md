@@ -65,6 +65,7 @@ um, aspect 3.55, and the locked limits hold it as a goal.
 | --- | --- | --- |
 | core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | met in sign-off (+0.022 ns at the slow corner, func); the flow's own report read -0.031 ns on one endpoint | r14s, f667c54 |
 | hold met at every corner, both modes | met in sign-off at all six (worst +0.004 ns at the fast corner) | r14s |
+| final revision: setup and hold as above, frozen outline and pins | setup -0.127 ns on one endpoint (open), hold +0.030 ns, electrical and frozen checks pass (partial sign-off) | l02s, f667c54 flow with c907b59 adjustments |
 | AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | r14s |
 | port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | in the SDC from the mean clock arrival; every group within its share in the slow Liberty view (integration notes, section Port budgets against the Liberty view) | r14s; r14 views |
 | slew, capacitance and fanout limits | 1 capacitance miss, 301.6 fF against 300 fF at the slow corner (open) | r14s |
