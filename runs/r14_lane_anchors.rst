@@ -206,7 +206,15 @@ failed any more; the rows were removed after the run. The remaining
 capacitance pin is 1.6 fF over on a net that the second round rerouted
 after repairing the electrical rules with no margin. Power, routing,
 antennas, grid, macros, crossings, clocks, constraints, equivalence,
-gate-level runs, mutants and coverage passed. DRC had not finished when this record was written.
+gate-level runs, mutants and coverage passed. DRC had not finished when
+this record was written: one of sign-off's deck runs (extra0) was still
+going after 77 minutes. The deck runs that had ended had written their
+marker files, which were read before the check's verdict: back.lyrdb holds
+804 markers of rule M1.b and wells.lyrdb 8 of NW.b1, and the other six
+hold none. A likely cause, not yet shown: each ECO round places the filler
+cells after its detailed route, where the global route stage places them
+before it (the closing notes of the sign-off command say fillers placed
+before detailed routing are clean).
 
 The project's scripts on the same build: scan shift passed (8 chains, and
 the broken-chain run failed chains 1 to 6 as it should); the utilization

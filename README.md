@@ -31,7 +31,9 @@ coverage pass. What fails is one capacitance pin, 1.6 fF over 300 fF on a
 register output that the second ECO round's reroute lengthened (it stands
 in signoff/pending), and the pending rows of r13s, which r14s found met
 (the check fails a pending row under which nothing fails, and the rows
-are now removed). DRC had not finished when this status was written (see the run record of r14). The project's own scripts were run
+are now removed). DRC had not finished when this status was written; the deck runs that had
+ended had written 804 markers of rule M1.b and 8 of NW.b1, so DRC is
+expected to fail (run record of r14; open). The project's own scripts were run
 after r14s on the same build. Scan shift, four-state and SRAM activity pass
 with their failing demonstrations. The clock report fails: one SRAM clock
 pin is outside its lead (u_frame_buffer.u_sram_3 at 0.242 ns ahead of its
@@ -71,7 +73,7 @@ um, aspect 3.55, and the locked limits hold it as a goal.
 | slew, capacitance and fanout limits | 1 capacitance miss, 301.6 fF against 300 fF at the slow corner (open) | r14s |
 | clock pin slew at most 150 ps at typical; clocks | clocks check passes | r14s |
 | static IR drop 3% per rail | 0.08% VDD, 0.09% VSS; power check passes | r14s |
-| DRC, LVS, antennas | DRC not finished in r14s at this writing; LVS and antennas pass | r14s |
+| DRC, LVS, antennas | DRC not finished in r14s at this writing, with 804 M1.b and 8 NW.b1 markers in the deck runs that had ended (open); LVS and antennas pass | r14s |
 | starting utilization 51% (synthesized cells with scan over core less SRAMs); about 55% for the final revision | 51.44% in the frozen outline, which fails the utilization script (target 51%, allowed only to fall below it by a row's share; open: the fusion lane change of r12 added the 0.44 points after the outline was frozen, and the floorplan check allows 1 point); 53.25% for the final revision at its floorplan | r14, utilization script; l01 |
 | outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r14 |
 | about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 76,371 placed cells after routing; sign-off size passes | r14, r14s |
