@@ -39,7 +39,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 ifeq ($(FROZEN_FLOORPLAN),)
 # floorplan, macros, pins and scan flops
 FLOORPLAN_SETTINGS := DESIGN DONT_USE SCAN_CHAINS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION DIE_MARGIN_SITES \
-    DIE_MARGIN_ROWS MACRO_HALO FB_PATTERN MAP_PATTERN PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL \
+    DIE_MARGIN_ROWS MACRO_HALO MACRO_PAIR_GAP FB_PATTERN MAP_PATTERN PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL \
     PIN_SPACING_TRACKS RESERVE_CELLS RESERVE_OFFSET
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(FUNC_SDC) flow/setup.tcl flow/netlist.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
@@ -115,7 +115,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # repair of what the extracted wires leave, rerouting only the nets it
 # touches; a clean routed database passes through unchanged. Two rounds:
 # eco starts from route, eco2 from eco, each on its input's extraction.
-ECO_SETTINGS := WIRE_ESTIMATE_SCALE GRT_ITERATIONS ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL ECO_BUFFER_RESERVE ECO_HOLD_BUFFER \
+ECO_SETTINGS := WIRE_ESTIMATE_SCALE GRT_ITERATIONS ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL ECO_BUFFER_RESERVE ECO_HOLD_BUFFER \
     CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS
 define eco_round
 $$(BUILD)/$(2)/inputs.sha256: $$(BUILD)/$(1)/$$(DESIGN).odb FORCE
@@ -336,8 +336,12 @@ lm-source:
 # where its via stack's pads take tracks mid-band (run l02), with the base's
 # adjustments; it holds back 0.05 less on Metal3 and Metal5.
 LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
+# Its detailed routes run beside the base's, so they take one thread less
+# (15 cores between them).
+LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
-    FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)'
+    FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
+    ROUTE_THREADS=$(LM_ROUTE_THREADS)
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

@@ -45,6 +45,11 @@ UTILIZATION_TOLERANCE ?= 1.0
 DIE_MARGIN_SITES ?= 10
 DIE_MARGIN_ROWS ?= 1
 MACRO_HALO ?= 10
+# space between the two SRAMs of a pair: abutted, the pairs broke the deck's
+# NW.b1 (1.80 um of PWell between NWells of different nets; each SRAM's NWell
+# stands 0.78 um inside its edge) and M1.b (Metal1 0.06 um inside the edge)
+# in run r14s; ten sites clear both
+MACRO_PAIR_GAP ?= 4.80
 FB_PATTERN ?= u_frame_buffer.u_sram_*.u_macro
 MAP_PATTERN ?= u_map_store.u_bank_*.u_macro
 NORTH_GAP_MIN ?= 60
@@ -109,6 +114,10 @@ REBUFFER_RUN ?= 4
 ROUTE_THREADS ?= 8
 ANTENNA_CELL ?= sg13g2_antennanp
 ECO_HOLD_MARGIN ?= 0.03
+# capacitance and slew margin, in percent, of the ECO rounds' electrical
+# repair: with none, the reroute of the second round left one pin 1.6 fF
+# over its 300 fF in run r14s
+ECO_ELECTRICAL_MARGIN ?= 10
 ECO_HOLD_ROUNDS ?= 4
 ECO_SETUP_RESERVE ?= 1.0
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1

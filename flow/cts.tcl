@@ -209,6 +209,11 @@ for {set round 0} {$round < 2} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
+foreach iterm $sram_pins {
+    puts [format "sram clock tap: %s arrival %.3f ns, %.3f ns ahead of its neighbours' mean (placement estimate)" \
+        [[$iterm getInst] getName] [pin_arrival $iterm] \
+        [expr {[neighbour_target $iterm] + $::env(SRAM_CLOCK_LEAD) - [pin_arrival $iterm]}]]
+}
 elapsed "sram clock taps"
 
 # port budgets from the mean arrival of the built tree

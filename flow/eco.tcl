@@ -107,8 +107,8 @@ dict for {net pins} $slow_sinks {
 }
 
 # setup and electrical repair on the extracted wires, which repair_timing
-# handles in under a minute here
-repair_design
+# handles in under a minute here; the margin leaves room for the reroute
+repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 # Setup repair by sizing and pin swaps only: with estimates on the touched
 # nets, its buffering strung 45 single buffers along one path in a trial
 # round on run r08's database (r10), which then missed by 2.2 ns once

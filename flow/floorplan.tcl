@@ -55,8 +55,10 @@ set core_uy [microns [$core yMax]]
 set macro_master [[ord::get_db] findMaster $::env(MACRO)]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
-set columns [list $core_lx [expr {$core_lx + $macro_width}] \
-                 [expr {$core_ux - 2 * $macro_width}] [expr {$core_ux - $macro_width}]]
+# each pair MACRO_PAIR_GAP apart, flush with the core's west and east edges
+set pair_gap $::env(MACRO_PAIR_GAP)
+set columns [list $core_lx [expr {$core_lx + $macro_width + $pair_gap}] \
+                 [expr {$core_ux - 2 * $macro_width - $pair_gap}] [expr {$core_ux - $macro_width}]]
 set rows [dict create \
     north [list [find_macros $::env(FB_PATTERN)] [expr {$core_uy - $macro_height}] R0] \
     south [list [find_macros $::env(MAP_PATTERN)] $core_ly MX]]
@@ -77,8 +79,8 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # the channels between the sram pairs carry the pin nets; keep the global
 # placer out of them and leave them to repair buffers
-set gap_lx [expr {$core_lx + 2 * $macro_width}]
-set gap_ux [expr {$core_ux - 2 * $macro_width}]
+set gap_lx [expr {$core_lx + 2 * $macro_width + $pair_gap}]
+set gap_ux [expr {$core_ux - 2 * $macro_width - $pair_gap}]
 set band_ly [expr {$core_ly + $macro_height}]
 set band_uy [expr {$core_uy - $macro_height}]
 foreach {ly uy} [list $core_ly $band_ly $band_uy $core_uy] {

@@ -106,7 +106,9 @@ foreach {side minimum} [list north $::env(NORTH_GAP_MIN) south $::env(SOUTH_GAP_
         continue
     }
     judge [expr {[um $centre] >= $minimum}] [format "%s row central gap %.2f um, at least %s" $side [um $centre] $minimum]
-    judge [expr {$west == 0 && $east == 0}] "$side row pairs abut"
+    set pair_gap [expr {round($::env(MACRO_PAIR_GAP) * $units)}]
+    judge [expr {$west == $pair_gap && $east == $pair_gap}] \
+        [format "%s row pairs %.2f and %.2f um apart, %s um wanted" $side [um $west] [um $east] $::env(MACRO_PAIR_GAP)]
 }
 
 # utilization: cell area over the core less the SRAMs
