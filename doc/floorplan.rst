@@ -6,7 +6,7 @@ The block is long and narrow, with its long axis east-west. The eight
 band between them. The frame buffer (FB0 to FB3) forms the north row, its
 pins facing south to the band. The map banks (MAP0 to MAP3) form the south
 row, mirrored so that their pins face north. Each row is split into two
-abutting pairs with a channel in the middle, and the point input enters
+pairs with a channel in the middle, and the point input enters
 through the north channel and the tile port through the south one. The west
 end of the band holds the AXI4-Lite slave, the register file, the solver and
 the offset output beside their pins on the west edge, and each fusion lane
@@ -63,9 +63,19 @@ Macro rows
 ----------
 
 Four SRAMs take 3,137.92 um of each row, which leaves 102.08 um. The pairs
-are placed flush with the west and east core edges, so the whole remainder
+are placed flush with the west and east core edges, and the two SRAMs of a
+pair stand 4.80 um (10 sites) apart (MACRO_PAIR_GAP). The rest, 92.48 um,
 forms the central channel of both rows. The north channel must be at least
 60 um and the south one at least 80 um wide.
+
+The pairs abutted up to run r14. The sign-off DRC of that build (r14s) then
+gave 8 NW.b1 and 804 M1.b markers, all on the two seams at x 789.28 and
+2,460.32 um: each SRAM's NWell stands 0.78 um inside its east and west
+edges, so abutted NWells were 1.56 um apart against the 1.80 um that NW.b1
+asks between NWells of different nets, and Metal1 shapes 0.06 um inside the
+edges stood 0.12 um apart against M1.b. Ten sites clear both rules; the
+halo keeps rows out of the gap. The floorplan check holds each pair to the
+gap.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +87,11 @@ forms the central channel of both rows. The north channel must be at least
    * - FB0, FB1, FB2, FB3 (u_frame_buffer.u_sram_0..3.u_macro)
      - north, flush with the core's top edge
      - R0
-     - 0, 784.48, 1,671.04, 2,455.52
+     - 0, 789.28, 1,666.24, 2,455.52
    * - MAP0, MAP1, MAP2, MAP3 (u_map_store.u_bank_0..3.u_macro)
      - south, flush with the core's bottom edge
      - MX
-     - 0, 784.48, 1,671.04, 2,455.52
+     - 0, 789.28, 1,666.24, 2,455.52
 
 The flow finds the SRAMs by master name and instance name pattern, and
 places them in name order from west to east.
@@ -137,9 +147,10 @@ Pins lie on the die edge, at least two routing tracks apart on their layer:
      - Metal3
      - beside the band, 2 um clear of each SRAM row
 
-clk stands at the centre of the north channel. A 98 um channel holds 102
-slots on each of its two layers, and the west span holds about 417, so no
-edge is more than two thirds full.
+clk stands at the centre of the north channel. The 88.48 um span of a
+channel holds 92 slots on each of its two layers, so the south edge is
+about three quarters full (134 of 184) and the north one 38% (69); the
+west span holds about 417 (54% full).
 
 Lane placement
 --------------

@@ -151,20 +151,71 @@ foreach iterm $sram_pins {
     dict set allowance $iterm 0.2
 }
 set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-for {set round 0} {$round < 2} {incr round} {
+# a chain of buffers from a trunk net to the sram pin, one every
+# SRAM_CLOCK_SPACING, named by the sram's index
+proc build_chain {index iterm net driver} {
+    global block master stages
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set count [expr {max(1, int(ceil([distance $driver $iterm] / $::env(SRAM_CLOCK_SPACING))))}]
+    dict set stages $index $count
+    set feed $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set suffix $index[expr {$stage ? "_$stage" : ""}]
+        set buffer [odb::dbInst_create $block $master sram_clock_$suffix]
+        set x [expr {round($x0 + ($x1 - $x0) * $stage / double($count))}]
+        set y [expr {round($y0 + ($y1 - $y0) * $stage / double($count))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block sram_clock_net_$suffix]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $output
+        set feed $output
+    }
+    $iterm connect $feed
+}
+proc remove_chain {index iterm} {
+    global block stages
+    $iterm disconnect
+    for {set stage 0} {$stage < [dict get $stages $index]} {incr stage} {
+        set suffix $index[expr {$stage ? "_$stage" : ""}]
+        odb::dbInst_destroy [$block findInst sram_clock_$suffix]
+        odb::dbNet_destroy [$block findNet sram_clock_net_$suffix]
+    }
+}
+# Round 0 builds every chain from the estimate; round 1 moves each chain's
+# input to the tap near it that corrects what round 0 measured. In run r14
+# the taps near frame buffer 3's chain were all too late and its lead stayed
+# at 0.243 ns; so round 2 rebuilds each chain still more than half of
+# SRAM_LEAD_TOLERANCE off, from any tap, with the chain's delay per um as
+# measured, and round 3 corrects those chains as round 1 did.
+set stages [dict create]
+set rebuild $sram_pins
+for {set round 0} {$round < 4} {incr round} {
     set taps {}
     foreach {net driver} [trunk_nets [[$block findBTerm clk] getNet]] {
         lappend taps $net [pin_arrival $driver] $driver
     }
-    set index 0
+    set index -1
     foreach iterm $sram_pins {
+        incr index
+        if {$iterm ni $rebuild} continue
         set target [neighbour_target $iterm]
         set best {}
-        set input [expr {$round ? [[$block findInst sram_clock_$index] findITerm A] : ""}]
+        set correct [expr {$round % 2}]
+        set input [expr {$correct ? [[$block findInst sram_clock_$index] findITerm A] : ""}]
+        if {$round == 2} {
+            # measured chain delay beyond the first guess's 0.2 ns, per um
+            set rate [expr {max(0.3e-3, ([dict get $allowance $iterm] - 0.2) / max(1.0, [dict get $reach $iterm]))}]
+            dict set allowance $iterm 0.2
+        } else {
+            set rate 0.3e-3
+        }
         foreach {net arrival driver} $taps {
-            if {[llength [$net getITerms]] > 8 && !($round && $net eq [$input getNet])} continue
-            if {$round == 0} {
-                set wire [expr {0.3e-3 * [distance $driver $iterm]}]
+            if {[llength [$net getITerms]] > 8 && !($correct && $net eq [$input getNet])} continue
+            if {!$correct} {
+                set wire [expr {$rate * [distance $driver $iterm]}]
             } elseif {[distance $driver $input] > 200} {
                 continue
             } else {
@@ -177,34 +228,30 @@ for {set round 0} {$round < 2} {incr round} {
         }
         lassign $best error net arrival driver
         dict set picked $iterm $arrival
-        if {$round == 0} {
-            lassign [$driver getAvgXY] found x0 y0
-            lassign [$iterm getAvgXY] found x1 y1
-            set stages [expr {max(1, int(ceil([distance $driver $iterm] / $::env(SRAM_CLOCK_SPACING))))}]
-            set feed $net
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                set name sram_clock_$index[expr {$stage ? "_$stage" : ""}]
-                set buffer [odb::dbInst_create $block $master $name]
-                set x [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}]
-                set y [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                set output [odb::dbNet_create $block sram_clock_net_$index[expr {$stage ? "_$stage" : ""}]]
-                $output setSigType CLOCK
-                [$buffer findITerm A] connect $feed
-                [$buffer findITerm X] connect $output
-                set feed $output
+        if {!$correct} {
+            if {$round} {
+                remove_chain $index $iterm
             }
-            $iterm connect $feed
+            dict set reach $iterm [distance $driver $iterm]
+            build_chain $index $iterm $net $driver
         } elseif {[$input getNet] ne $net} {
             $input disconnect
             $input connect $net
         }
-        incr index
     }
     estimate_parasitics -placement
     foreach iterm $sram_pins {
         dict set allowance $iterm [expr {[pin_arrival $iterm] - [dict get $picked $iterm]}]
+    }
+    if {$round == 1} {
+        set rebuild {}
+        foreach iterm $sram_pins {
+            set off [expr {[pin_arrival $iterm] - [neighbour_target $iterm]}]
+            if {abs($off) > $::env(SRAM_LEAD_TOLERANCE) / 2} {
+                lappend rebuild $iterm
+                puts [format "sram clock tap: %s %.3f ns off its lead after round 1, chain rebuilt" [[$iterm getInst] getName] $off]
+            }
+        }
     }
 }
 detailed_placement
