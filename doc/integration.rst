@@ -81,48 +81,58 @@ specification's targets (point input 3.5 ns, tile port 3.9 ns, guidance
 Port budgets against the Liberty view
 -------------------------------------
 
-The table gives each port group's worst figure in the base revision's
-slow-corner Liberty view of run r14 (``scripts/port_figures.py``, which
-reads handoff/mosaicker_slow.lib). The view counts from the clock pin, and
+The table gives each port group's worst figure in each revision's
+slow-corner Liberty view (``scripts/port_figures.py``, which reads
+handoff/mosaicker_slow.lib): the base of run r15 and the final revision of
+run l03, both from commit 8ff78d4. The view counts from the clock pin, and
 the budgets from the mean clock arrival at the registers, so the figures
-are moved by the mean arrival that the clock report gave for r14 at the
-slow corner: 2.592 ns for clk and 2.405 ns for axi_clk. The block's share
-is the period less the budget outside it. An input's setup figure is the
-latest that its data may arrive after the mean clock arrival, less the
-share; an output's figure is its latest clock-to-output delay after the
-mean arrival. Every group is within its share. The final revision's view
-has not been built yet.
+are moved by the mean arrival that the clock report gave at the slow
+corner: 2.668 ns for clk and 2.500 ns for axi_clk in r15, 2.313 ns and
+2.310 ns in l03. The block's share is the period less the budget outside
+it. An input's setup figure is the latest that its data may arrive after
+the mean clock arrival, less the share; an output's figure is its latest
+clock-to-output delay after the mean arrival. Every group of both
+revisions is within its share.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock, budget outside, share
-     - slow view: input setup or latest output, ns
+     - base (r15), slow view: input setup or latest output, ns
+     - final revision (l03), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 4.083, 4.308, 1.788
+     - setup 4.016, 4.289, 1.944
+     - setup 3.971, 4.408, 1.524
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.152
+     - 2.125
+     - 2.011
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 3.418, 4.024, 2.639, 4.260
+     - setup 3.891, 4.222, 2.131, 4.220
+     - setup 2.905, 4.230, 1.384, 4.112
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 2.791, 2.337, 2.076, 2.114
+     - 3.055, 2.352, 2.122, 2.094
+     - 2.854, 2.450, 2.272, 1.900
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.198
+     - setup 1.113
+     - setup 1.624
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 2.257, 2.673
+     - 2.289, 2.574
+     - 2.158, 2.031
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
-     - setup 2.359 at most (s_axi_wvalid)
+     - setup 2.467 at most (s_axi_wvalid)
+     - setup 2.458 at most (s_axi_wvalid)
    * - s_axi_* outputs
      - axi_clk, 8.7, 8.690
-     - 2.068 at most (s_axi_rdata)
+     - 1.958 at most (s_axi_rdata)
+     - 1.967 at most (s_axi_rdata)
 
 Power
 -----

@@ -234,6 +234,24 @@ at the stage reached (ideal clocks through r04).
      - 35 with the base's adjustments, then 0
      - 0 (router)
      - 1,093,381 (tree)
+   * - r15, r15s
+     - 8ff78d4
+     - SRAM pairs 4.80 um apart, SRAM chains rebuilt, ECO electrical margin; one make -j2 signoff from synthesis to views and full sign-off (r15s)
+     - -0.093 (placement), -0.056 (tree), +0.018 (global route), -1.420 (routed), -0.099 (sign-off, 3 endpoints)
+     - -0.89 (placement), -0.14 (tree), -0.20 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router); sign-off see record
+     - 1,082,368
+   * - l03, l03s
+     - 8ff78d4
+     - final revision in the same make run, from r15's grid database; full sign-off (l03s)
+     - -0.634 (placement), +0.022 (tree), -0.102 (global route), -1.312 (routed), -0.445 (sign-off, 5 endpoints)
+     - -8.30 (placement), 0 (tree), -1.11 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router); sign-off see record
+     - 1,101,876
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
