@@ -142,10 +142,10 @@ south over the whole die, 2.2 um wide at a 75.6 um pitch. TopMetal2 is left
 to the chip, which must feed every strap from its TopMetal2 grid along the
 north and south edges or across the block. The chip's budget is 3% of static
 IR drop per rail from its pads to the cells. The block's own share, with
-every strap fed at its pin shapes, was 0.08% on VDD and 0.09% on VSS in
-the base revision's sign-off of run r14 (r14s), so nearly the whole budget
-is left to the chip's grid. The final revision's drop has not been
-measured.
+every strap fed at its pin shapes, was 0.08% on VDD and 0.08% on VSS in
+the base revision's sign-off of run r15 (r15s), and 0.07% on each in the
+final revision's (l03s), so nearly the whole budget is left to the chip's
+grid.
 
 Revisions
 ---------

@@ -12,78 +12,80 @@ half that rate.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed GDS of run r14 (frame-buffer SRAMs along the
+The picture is the routed GDS of run r15 (frame-buffer SRAMs along the
 north edge, map banks mirrored along the south edge, logic band between
-them, the central channels carrying the point and tile ports).
+them, the central channels carrying the point and tile ports); the final
+revision's is runs/layout_routed_lm.png.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not declared.
 
-Base revision. Run r14 built the base with the flow of commit f667c54 on a
-new build machine, stage by stage with make from synthesis to GDS and
-views (the lane anchors of r14a, two ECO rounds), and its sign-off, r14s,
-was one full `signoff run signoff/mosaicker.toml --record` on that build
-in this checkout, beside the locked limits. r14s gave SIGNOFF FAIL. Setup
-and hold are met at every corner in both modes, and power, IR drop,
-routing, antennas, grid, LVS, equivalence, gate-level runs, mutants and
-coverage pass. What fails is one capacitance pin, 1.6 fF over 300 fF on a
-register output that the second ECO round's reroute lengthened (it stands
-in signoff/pending), and the pending rows of r13s, which r14s found met
-(the check fails a pending row under which nothing fails, and the rows
-are now removed). DRC had not finished when this status was written; the deck runs that had
-ended had written 804 markers of rule M1.b and 8 of NW.b1, so DRC is
-expected to fail (run record of r14; open). The project's own scripts were run
-after r14s on the same build. Scan shift, four-state and SRAM activity pass
-with their failing demonstrations. The clock report fails: one SRAM clock
-pin is outside its lead (u_frame_buffer.u_sram_3 at 0.242 ns ahead of its
-registers, 0.3 to 0.7 ns wanted), and the utilization script fails at
-51.44% against 51%; both are open. A one-piece `make signoff` from a clean clone has
-not run on this flow.
+Runs r15 (base) and l03 (final revision) are one `make -j2 signoff
+SIGNOFF_ARGS=--record` on commit 8ff78d4, in this checkout on the build
+machine: both revisions from synthesis to GDS and hand-off views, then
+`signoff run` in full on each configuration (r15s, l03s), beside the
+locked limits, and the project's own scripts. The run record is
+runs/r15_release_build.rst.
 
-The fusion lanes are now anchored over their banks during global placement
-(floorplan notes, section Lane placement), which moved lane 0 from a
-median x of 2,632 um to 824 um and took setup after the tree from -0.287 ns
-to -0.126 ns (run r14a against the flow of 3874163).
+What r15 fixed, each at its cause (run records of r14 and r15):
+- DRC. Every marker of r14s (804 M1.b, 8 NW.b1) lay on the seams of the
+  abutted SRAM pairs; the SRAMs of a pair now stand 4.80 um apart
+  (floorplan notes, section Macro rows). DRC_STATUS_BASE
+- SRAM clock lead. Frame buffer 3 was 0.242 ns ahead of its registers in
+  r14; the tree stage now rebuilds a chain that its correction leaves off,
+  and all eight SRAMs pass the clock report in both revisions (r15 0.547
+  to 0.693 ns, l03 0.367 to 0.632 ns).
 
-Final revision. `mosaicker_lm` passes sign-off's design, bench, coverage
-and mutant checks on its own configuration (CI), and its frozen floorplan
-equals the base's. Run l02 took it with the anchored placement through the
-tree (setup +0.036 ns), global routing (with its own layer adjustments,
-after 35 gcells overflowed with the base's), detailed routing, two ECO
-rounds and its GDS. A partial sign-off of its timing and frozen floorplan
-(l02s, `--only timing,frozen`) passed the frozen outline, pins and pin
-order, the electrical rules and clocks, and missed setup by 0.127 ns on
-one endpoint inside fusion lane 1 (open); hold is met (+0.030 ns). Its
-utilization is 53.25%. Its full sign-off, views and own scripts have not
-run.
+What stays open (signoff/pending, and the record of r15):
+- Setup at the slow corner, functional mode: -0.099 ns on 3 endpoints in
+  the base (u_solver.u_multiplier.factor_a[18] to high_product[26]), -0.445
+  ns on 5 endpoints in the final revision (fusion lane 1, elevation_3 to
+  base_elevation_4). In both, the delay sits in cells with no larger size
+  (xnor2_1, nand4_1, o21ai_1) driving 100 to 220 fF of wire. A third ECO
+  round to buffer them crashed OpenROAD (signal 11 in the global router's
+  callback during repair) on the second round's database.
+- Capacitance: one lane read data register output at 354.1 fF (slow) and
+  318.1 fF (typical) against 300 fF in the base, after the ECO's reroute.
+- The utilization script fails the base at 51.44% against 51%: the outline
+  is frozen at the locked die area, and the fusion lane change of r12 added
+  the 0.44 points after it was sized. One more row would take the die over
+  the locked 2,972,605 um2. (The floorplan check in CI allows one point.)
+
+Everything else that sign-off judges passes in both revisions: lock,
+design, bench, coverage, mutants, gate-level runs, size, structure,
+equivalence, RTL match, crossings, the frozen floorplan (final revision),
+placement, macros, grid, routing, antennas, power, IR drop, corners,
+parasitics, clocks, SDC, constraints and exceptions; hold is met at all
+six corner and mode pairs in both. SIGNOFF_TAIL
 
 RTL freeze is declared (specification, section RTL freeze), so an RTL
 change needs a reason from a report, a review or a failing test. The
 outline is die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20
 um, aspect 3.55, and the locked limits hold it as a goal.
 
-| target (specification) | measured | run, commit |
-| --- | --- | --- |
-| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | met in sign-off (+0.022 ns at the slow corner, func); the flow's own report read -0.031 ns on one endpoint | r14s, f667c54 |
-| hold met at every corner, both modes | met in sign-off at all six (worst +0.004 ns at the fast corner) | r14s |
-| final revision: setup and hold as above, frozen outline and pins | setup -0.127 ns on one endpoint (open), hold +0.030 ns, electrical and frozen checks pass (partial sign-off) | l02s, f667c54 flow with c907b59 adjustments |
-| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | r14s |
-| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | in the SDC from the mean clock arrival; every group within its share in the slow Liberty view (integration notes, section Port budgets against the Liberty view) | r14s; r14 views |
-| slew, capacitance and fanout limits | 1 capacitance miss, 301.6 fF against 300 fF at the slow corner (open) | r14s |
-| clock pin slew at most 150 ps at typical; clocks | clocks check passes | r14s |
-| static IR drop 3% per rail | 0.08% VDD, 0.09% VSS; power check passes | r14s |
-| DRC, LVS, antennas | DRC not finished in r14s at this writing, with 804 M1.b and 8 NW.b1 markers in the deck runs that had ended (open); LVS and antennas pass | r14s |
-| starting utilization 51% (synthesized cells with scan over core less SRAMs); about 55% for the final revision | 51.44% in the frozen outline, which fails the utilization script (target 51%, allowed only to fall below it by a row's share; open: the fusion lane change of r12 added the 0.44 points after the outline was frozen, and the floorplan check allows 1 point); 53.25% for the final revision at its floorplan | r14, utilization script; l01 |
-| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um (2,972,604 um2), core 3,240.00 x 907.20 um, 3.55:1 | r14 |
-| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 76,371 placed cells after routing; sign-off size passes | r14, r14s |
-| SRAM clock pins about 0.5 ns ahead of the registers around them | 7 of 8 within 0.3 to 0.7 ns (0.426 to 0.653 ns); u_frame_buffer.u_sram_3 0.242 ns (open) | r14, clock report |
-| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist, and the broken-chain run fails 6 of them as it should | r14, scan shift |
-| no control output unknown after reset | pass | r14, four-state |
-| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles; final revision 14,179 cycles | bench on main (CI); final revision's bench |
-| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | r14s |
-| mutants 85% caught, 70% in control logic | mutants check passes in r14s; 26 of 30, 17 of 20 in control logic in CI on main; the four survivors that only touch SRAM pins are caught by the SRAM activity run | r14s, CI |
-| coverage 90% of lines and branches (in CI) | coverage passes | r14s |
+| target (specification) | base: measured | final revision: measured | run |
+| --- | --- | --- | --- |
+| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | func -0.099 ns on 3 endpoints (open); shift +9.869 ns | func -0.445 ns on 5 endpoints (open); shift +10.336 ns | r15s, l03s (8ff78d4) |
+| setup at typical and fast | +1.880, +2.861 ns | +1.939, +2.903 ns | r15s, l03s |
+| hold met at every corner, both modes | met at all six, worst +0.024 ns (fast) | met at all six, worst +0.031 ns (fast) | r15s, l03s |
+| frozen outline and pins (final revision) | | frozen check passes | l03s |
+| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | met | r15s, l03s |
+| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | every group within its share in the slow Liberty view | same | r15, l03 views (integration notes, section Port budgets against the Liberty view) |
+| slew, capacitance and fanout limits | 1 capacitance pin over, 354.1 fF slow and 318.1 fF typical against 300 fF (open) | electrical check passes | r15s, l03s |
+| clock pin slew at most 150 ps at typical; clocks | clocks check passes | passes | r15s, l03s |
+| static IR drop 3% per rail | 0.08% VDD, 0.08% VSS; power passes | 0.07% VDD, 0.07% VSS; power passes | r15s, l03s |
+| DRC, LVS, antennas | DRC_ROW_BASE | DRC_ROW_LM | r15s, l03s |
+| starting utilization 51%; about 55% for the final revision | 51.44%, utilization script fails (open, above) | 53.25%, within 52.5 to 57.5% | r15, l03, utilization script |
+| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r15 |
+| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 76,847 cells after routing; size passes | 78,262; size passes | r15, l03 flow reports; r15s, l03s |
+| SRAM clock pins about 0.5 ns ahead of the registers around them | 8 of 8 within 0.3 to 0.7 ns (0.547 to 0.693) | 8 of 8 (0.367 to 0.632) | r15, l03 clock report |
+| eight scan chains, one clock each | SCAN_BASE | SCAN_LM | r15, l03 scan shift |
+| no control output unknown after reset | FOUR_BASE | FOUR_LM | r15, l03 four-state |
+| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,179 cycles; goal passes | bench (CI), l03s |
+| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | pass | r15s, l03s |
+| mutants 85% caught, 70% in control logic | mutants check passes | passes | r15s, l03s |
+| coverage 90% of lines and branches | passes | passes | r15s, l03s |
 
 In r09 the lock check had no locked limits beside the clone and compared
 nothing (not applicable); signoff/mosaicker.limits.toml equals the locked
