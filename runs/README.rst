@@ -241,7 +241,7 @@ at the stage reached (ideal clocks through r04).
      - -0.89 (placement), -0.14 (tree), -0.20 (sign-off)
      - met (sign-off)
      - 0
-     - 0 (router); sign-off see record
+     - 0 (router and sign-off drc)
      - 1,082,368
    * - l03, l03s
      - 8ff78d4
@@ -250,7 +250,7 @@ at the stage reached (ideal clocks through r04).
      - -8.30 (placement), 0 (tree), -1.11 (sign-off)
      - met (sign-off)
      - 0
-     - 0 (router); sign-off see record
+     - 0 (router and sign-off drc)
      - 1,101,876
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is

@@ -212,3 +212,21 @@ report also gives u_registration.factor_left[30]_reg/Q at a fanout of 11
 against 8, which sign-off's electrical check does not list. The same
 tighter limits before routing, and an electrical check of the rerouted
 nets inside the round, are the next attempt.
+
+Sign-off
+--------
+
+r15s: SIGNOFF FAIL, 27 checks passed; slack and electrical fail (above).
+DRC passes (3 of 3, 6,616 s), with LVS, antennas, IR drop (0.08% on each
+rail) and the rest. l03s: SIGNOFF FAIL, 28 passed; slack fails (above),
+and equivalence, where the proof left the next states of 2 of 6,098
+registers undecided (u_solver.u_multiplier.low_product[32]_reg and
+[33]_reg); DRC passes (6,732 s). The project's scripts run by hand on the
+same builds: base utilization fails at 51.44%, base and final revision
+scan shift pass with their failing demonstrations, and the clock report
+passes all SRAMs in both.
+
+Rerunning a script target with the Makefile of 8ff78d4 rebuilt each
+revision's tree stage, since the run had started on a Makefile without
+SRAM_LEAD_TOLERANCE among the tree's settings; the rebuilt databases were
+equal in content, so global routing did not rerun.

@@ -1,15 +1,29 @@
 name,figure,value
 mosaicker,bench_frame_cycles,13209
-mosaicker,cell_area_um2,1.05098e+06
+mosaicker,cell_area_um2,1.08237e+06
 mosaicker,core_area_um2,2.93933e+06
 mosaicker,die_area_um2,2.9726e+06
-mosaicker,excepted_endpoints,12
+mosaicker,excepted_endpoints,8
 mosaicker,exceptions,7
-mosaicker,hold_slack_ns,-0.026452
+mosaicker,hold_slack_ns,0.023808
 mosaicker,max_delays_ns,52.17
 mosaicker,period_ns,8.695
-mosaicker,power_mw,64.1804
-mosaicker,setup_slack_ns,-0.575756
-mosaicker,synth_cells,113016
-mosaicker,timed_endpoints,31199
-mosaicker,wire_length_um,4.35925e+06
+mosaicker,power_mw,66.0414
+mosaicker,setup_slack_ns,-0.099257
+mosaicker,synth_cells,119601
+mosaicker,timed_endpoints,30648
+mosaicker,wire_length_um,5.1177e+06
+mosaicker_lm,bench_frame_cycles,14179
+mosaicker_lm,cell_area_um2,1.10188e+06
+mosaicker_lm,core_area_um2,2.93933e+06
+mosaicker_lm,die_area_um2,2.9726e+06
+mosaicker_lm,excepted_endpoints,8
+mosaicker_lm,exceptions,7
+mosaicker_lm,hold_slack_ns,0.031363
+mosaicker_lm,max_delays_ns,52.17
+mosaicker_lm,period_ns,8.695
+mosaicker_lm,power_mw,70.58
+mosaicker_lm,setup_slack_ns,-0.444511
+mosaicker_lm,synth_cells,122943
+mosaicker_lm,timed_endpoints,31908
+mosaicker_lm,wire_length_um,4.87248e+06

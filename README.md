@@ -31,7 +31,7 @@ runs/r15_release_build.rst.
 What r15 fixed, each at its cause (run records of r14 and r15):
 - DRC. Every marker of r14s (804 M1.b, 8 NW.b1) lay on the seams of the
   abutted SRAM pairs; the SRAMs of a pair now stand 4.80 um apart
-  (floorplan notes, section Macro rows). DRC_STATUS_BASE
+  (floorplan notes, section Macro rows). DRC now passes in both revisions (r15s, l03s).
 - SRAM clock lead. Frame buffer 3 was 0.242 ns ahead of its registers in
   r14; the tree stage now rebuilds a chain that its correction leaves off,
   and all eight SRAMs pass the clock report in both revisions (r15 0.547
@@ -57,7 +57,7 @@ design, bench, coverage, mutants, gate-level runs, size, structure,
 equivalence, RTL match, crossings, the frozen floorplan (final revision),
 placement, macros, grid, routing, antennas, power, IR drop, corners,
 parasitics, clocks, SDC, constraints and exceptions; hold is met at all
-six corner and mode pairs in both. SIGNOFF_TAIL
+six corner and mode pairs in both. Sign-off's verdict is SIGNOFF FAIL for both: the base fails slack and electrical (above), the final revision slack and equivalence, where the proof left 2 of 6,098 registers (u_solver.u_multiplier.low_product[32] and [33]) undecided (open; the l02 netlist of the same RTL passed).
 
 RTL freeze is declared (specification, section RTL freeze), so an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -75,13 +75,13 @@ um, aspect 3.55, and the locked limits hold it as a goal.
 | slew, capacitance and fanout limits | 1 capacitance pin over, 354.1 fF slow and 318.1 fF typical against 300 fF (open) | electrical check passes | r15s, l03s |
 | clock pin slew at most 150 ps at typical; clocks | clocks check passes | passes | r15s, l03s |
 | static IR drop 3% per rail | 0.08% VDD, 0.08% VSS; power passes | 0.07% VDD, 0.07% VSS; power passes | r15s, l03s |
-| DRC, LVS, antennas | DRC_ROW_BASE | DRC_ROW_LM | r15s, l03s |
+| DRC, LVS, antennas | DRC, LVS and antennas pass | DRC, LVS and antennas pass | r15s, l03s |
 | starting utilization 51%; about 55% for the final revision | 51.44%, utilization script fails (open, above) | 53.25%, within 52.5 to 57.5% | r15, l03, utilization script |
 | outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r15 |
 | about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 76,847 cells after routing; size passes | 78,262; size passes | r15, l03 flow reports; r15s, l03s |
 | SRAM clock pins about 0.5 ns ahead of the registers around them | 8 of 8 within 0.3 to 0.7 ns (0.547 to 0.693) | 8 of 8 (0.367 to 0.632) | r15, l03 clock report |
-| eight scan chains, one clock each | SCAN_BASE | SCAN_LM | r15, l03 scan shift |
-| no control output unknown after reset | FOUR_BASE | FOUR_LM | r15, l03 four-state |
+| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist; the broken-chain run fails as it should | 8 of 8 shift through; broken-chain run fails as it should | r15, l03 scan shift |
+| no control output unknown after reset | pass (CI, same RTL) | pass (run l02 session, same RTL) | r15, l03 four-state |
 | frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,179 cycles; goal passes | bench (CI), l03s |
 | testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | pass | r15s, l03s |
 | mutants 85% caught, 70% in control logic | mutants check passes | passes | r15s, l03s |
