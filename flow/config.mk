@@ -85,6 +85,12 @@ SETUP_MARGIN ?= 0.05
 # slew and capacitance margin (%) of electrical repair ahead of routing,
 # for the routed wires that the scaled estimate still misses
 ELECTRICAL_MARGIN ?= 20
+# the flow's own transition limit for electrical repair, under the kit's
+# 2.5 ns (flow/setup.tcl): with the margin above, 0.8 ns before routing and
+# 0.9 ns in the ECO rounds
+FLOW_MAX_TRANSITION ?= 1.0
+# the kit's default_max_fanout, which sign-off counts without antenna diodes
+MAX_FANOUT ?= 8
 ROUTING_LAYERS ?= Metal2-Metal5
 GRT_ITERATIONS ?= 30
 # signal wire estimates per corner, against extraction (flow/setup.tcl)

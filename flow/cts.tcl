@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_stage place
 read_constraints $::env(FUNC_SDC)
+flow_transition_limit
 apply_parasitics
 dont_use
 set block [ord::get_db_block]
@@ -266,6 +267,7 @@ elapsed "sram clock taps"
 # port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+flow_transition_limit
 check_constraints
 
 # electrical repair on the built tree, with the test inputs free

@@ -6,6 +6,7 @@ set to $::env(ECO_TO)
 load_stage $from
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+flow_transition_limit
 set_propagated_clock [all_clocks]
 apply_parasitics
 dont_use
@@ -48,6 +49,10 @@ proc net_pins {} {
     return $found
 }
 set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # repair_design leaves an SRAM read data net over the pin's capacitance
 # limit (runs r07 and r08), so each such net gets a buffer placed against
@@ -106,6 +111,28 @@ dict for {net pins} $slow_sinks {
     incr split_clocks
 }
 
+# Nets that are over the fanout limit only by their antenna diodes, with a
+# driver inside the slew limit, are kept from repair_design, which would
+# split them behind buf_1 cells (diode_fanout_nets in flow/setup.tcl).
+set slew_held [expr {$::env(FLOW_MAX_TRANSITION) * (1 - $::env(ECO_ELECTRICAL_MARGIN) / 100.0)}]
+set held {}
+foreach name [diode_fanout_nets] {
+    set net [get_nets $name]
+    set fast 1
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        if {[get_property $pin slew_max] > $slew_held} {
+            set fast 0
+        }
+    }
+    if {$fast} {
+        lappend held $net
+    }
+}
+if {[llength $held]} {
+    set_dont_touch $held
+}
+puts "[llength $held] nets over the fanout limit only by antenna diodes kept from repair"
+
 # setup and electrical repair on the extracted wires, which repair_timing
 # handles in under a minute here; the margin leaves room for the reroute
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
@@ -115,6 +142,9 @@ repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_
 # routed. Removing such runs in the ECO crashed the router's callback.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 slacks "setup repaired"
+if {[llength $held]} {
+    unset_dont_touch $held
+}
 
 # Hold misses are mended by hand: repair_timing stalled at its first hold
 # endpoint in three runs, on global-route and on extracted parasitics. Each
@@ -165,8 +195,35 @@ set_case_analysis 0 [get_ports test_mode]
 puts "$added delay cells added"
 slacks "mended, new nets unrouted"
 
-# legalize, then route again every net whose pins or cells changed
-detailed_placement
+# Legalize with every cell that the round neither added nor resized locked,
+# so that only those move and only their nets and their neighbours' stay
+# put: unlocked, the legalizer moved enough cells in run r15's first round
+# that 2,062 nets were rerouted, and that reroute took 70 minutes and
+# lengthened the final revision's worst path from +0.004 to -0.795 ns
+# (l03). Should the locked legalization fail, every cell may move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "[llength $locked] unchanged cells locked for legalization"
+if {[catch {detailed_placement} message]} {
+    puts "locked legalization failed ($message); legalizing every cell"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+# route again every net whose pins or cells changed
 set after [net_pins]
 set rerouted 0
 dict for {name pins} $after {

@@ -2,14 +2,38 @@ source flow/setup.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+flow_transition_limit
 set_propagated_clock [all_clocks]
 apply_parasitics
 dont_use
 set block [ord::get_db_block]
 
+# electrical and hold repair with the test inputs free, so that shift paths
+# are repaired too. Repair on global-route parasitics stalled at its first
+# hold endpoint in two runs, so it works on placement estimates here, and
+# what the routed wires leave is repaired on the routed database.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# hold in the shift mode too, whose test_mode of 1 opens the reset
+# synchronizers' test paths (8 ps short in run r11)
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+buffer_macro_inputs grt
+elapsed "electrical and hold repair"
+
 # The sram abstract states no antenna areas, so the router's antenna check
 # cannot see long nets into or out of the macros. A diode goes beside every
 # sram input that a cell drives and beside every gate that an sram drives.
+# They go in after the repairs: repair_design counts them as fanout, which
+# sign-off does not, and split 36 sram input nets into chains of buf_1 when
+# they went in first (run r15).
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set diodes 0
 proc add_diode {net iterm} {
@@ -49,27 +73,6 @@ detailed_placement
 global_connect
 elapsed "sram antenna diodes"
 
-# electrical and hold repair with the test inputs free, so that shift paths
-# are repaired too. Repair on global-route parasitics stalled at its first
-# hold endpoint in two runs, so it works on placement estimates here, and
-# what the routed wires leave is repaired on the routed database.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# hold in the shift mode too, whose test_mode of 1 opens the reset
-# synchronizers' test paths (8 ps short in run r11)
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-buffer_macro_inputs grt
-detailed_placement
-elapsed "electrical and hold repair"
-
 # global routing
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -80,6 +83,13 @@ estimate_parasitics -global_routing
 puts "global route: setup [sta::worst_slack -max -scene slow] ns, hold [sta::worst_slack -min -scene fast] ns"
 report_checks -scenes fast -path_delay min -group_path_count 3 > $build/grt/hold_fast.rpt
 report_checks -scenes slow -path_delay max -group_path_count 3 > $build/grt/setup_slow.rpt
+# The scaled placement estimate tracks the extracted wires better than the
+# global routes do here: on run r15's worst routed path a nand2_1 drove 155
+# fF by the placement estimate, 69 fF by the global routes and 181 fF once
+# routed and extracted. Both figures are printed; judge by the first.
+estimate_parasitics -placement
+puts "placement estimate: setup [sta::worst_slack -max -scene slow] ns, hold [sta::worst_slack -min -scene fast] ns"
+report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout cap slew} > $build/grt/setup_slow_placement.rpt
 elapsed "global route"
 
 # antennas on the routed guides, with margin for the detailed router

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_stage pdn
 read_constraints $::env(FUNC_SDC)
+flow_transition_limit
 check_constraints
 apply_parasitics
 dont_use

@@ -17,8 +17,19 @@ foreach scene {slow fast} {
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/electrical.rpt
 set channel [open $out/electrical.rpt]
-set electrical [regexp -all {VIOLATED} [read $channel]]
+set report [read $channel]
 close $channel
+set electrical [regexp -all {VIOLATED} $report]
+# fanout that is over the limit only by antenna diodes, which sign-off does
+# not count, is given apart
+set diode_nets [diode_fanout_nets]
+set diode_fanout 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\d+\s+\d+\s+-\d+ \(VIOLATED\)} $report] {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin]]] in $diode_nets} {
+        incr diode_fanout
+    }
+}
+set electrical [expr {$electrical - $diode_fanout}]
 
 set cell_area 0
 set cell_count 0
@@ -38,6 +49,7 @@ foreach scene {slow fast} {
 dict set summary cells $cell_count
 dict set summary cell_area_um2 $cell_area
 dict set summary electrical_violations $electrical
+dict set summary fanout_over_by_diodes $diode_fanout
 set channel [open $out/summary.rpt w]
 dict for {key value} $summary {
     puts $channel [format "%-22s %s" $key $value]

@@ -83,6 +83,46 @@ proc apply_parasitics {} {
     }
 }
 
+# Electrical repair before sign-off's wires exist holds every net to
+# FLOW_MAX_TRANSITION, well under the kit's 2.5 ns, so that a cell with no
+# larger size never drives a long wire alone: in run r15 an xnor2_1 drove
+# 116 fF at 1.50 ns of slew after the tree and 129 fF at 1.66 ns once routed,
+# the last stage of the base's worst path in sign-off (r15s). The limit is
+# the flow's own and is set in its session only; the SDC keeps the kit's.
+proc flow_transition_limit {} {
+    set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+}
+
+# Nets whose input loads exceed MAX_FANOUT only because the antenna diodes
+# beside the srams' pins count as loads. Sign-off leaves diodes out of the
+# fanout count; repair_design does not, and in run r15 it split 36 such nets
+# at global route into chains of buf_1 that cost the srams' bit mask inputs
+# 1.6 ns (u_map_store.u_bank_0 A_BM[36], -1.420 ns once routed).
+proc diode_fanout_nets {} {
+    set found {}
+    set seen [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$loads <= $::env(MAX_FANOUT) && $loads + $diodes > $::env(MAX_FANOUT)} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
 proc dont_use {} {
     foreach cell $::env(DONT_USE) {
         set_dont_use [get_lib_cells */$cell]
