@@ -252,6 +252,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router and sign-off drc)
      - 1,101,876
+   * - r16, r16s
+     - 6179989
+     - flow transition limit of 1.0 ns, sram diodes after the global-route stage's repair, locked ECO legalization; make -j2 views lm-views from the grid stage, sign-off started by hand on the views (r16s)
+     - -0.472 (placement), -0.075 (tree), -0.082 (global route, placement estimate), -0.444 (routed), -0.097 (sign-off, 3 endpoints)
+     - -1.27 (placement), -0.08 (tree), -0.21 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router); sign-off drc in r16s
+     - 1,139,928
+   * - l04, l04s
+     - 6179989
+     - final revision in the same make run, from r16's grid database; sign-off started by hand (l04s)
+     - -0.703 (placement), +0.031 (tree), +0.031 (global route, placement estimate), -0.503 (routed), -0.013 (sign-off, 1 endpoint)
+     - -5.81 (placement), 0 (tree), -0.013 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router); sign-off drc in l04s
+     - 1,157,770
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
