@@ -265,8 +265,8 @@ four-state-fault:
 	done
 
 # every chain shifted on the layout netlist; the fault run breaks chains 1-6
-SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
-SCAN_CHAIN_FILE ?= $(BUILD)/place/scan_chains.txt
+SCAN_NETLIST = $(BUILD)/final/$(DESIGN).v
+SCAN_CHAIN_FILE = $(BUILD)/place/scan_chains.txt
 $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)

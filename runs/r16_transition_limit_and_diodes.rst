@@ -184,3 +184,17 @@ the proof hard, not the RTL or the synthesis. The check's ABC script uses
 a fixed conflict limit (``&sat -a -z -C 50000``), and the configuration's
 patience of 12 in place of 4 did not change it. l04's final netlist passes
 the check in full (l04s), and the pending row is removed.
+
+Final revision scan shift: the base's netlist was being shifted
+----------------------------------------------------------------
+
+The chain lengths that ``make lm-scan-shift`` printed in r16 (820 and 821
+flops) were the base's, where the final revision's placement had stitched
+856 and 857. The Makefile exports its variables, and ``SCAN_NETLIST`` and
+``SCAN_CHAIN_FILE`` were set with ``?=`` from ``$(BUILD)``: the sub-make of
+the final revision took the base's paths from its environment. Every
+earlier final revision scan shift figure (l02, l03) therefore rests on the
+base's netlist and is withdrawn. Both are now set with ``=``. On l04's
+layout netlist the scan shift passes 8 of 8 chains (6,098 flops, 1,778
+cycles), and its broken-chain run fails chains 1 to 6 and passes 0 and 7,
+as it should.
