@@ -83,12 +83,12 @@ Port budgets against the Liberty view
 
 The table gives each port group's worst figure in each revision's
 slow-corner Liberty view (``scripts/port_figures.py``, which reads
-handoff/mosaicker_slow.lib): the base of run r15 and the final revision of
-run l03, both from commit 8ff78d4. The view counts from the clock pin, and
+handoff/mosaicker_slow.lib): the base of run r16 and the final revision of
+run l04, both from commit 6179989. The view counts from the clock pin, and
 the budgets from the mean clock arrival at the registers, so the figures
 are moved by the mean arrival that the clock report gave at the slow
-corner: 2.668 ns for clk and 2.500 ns for axi_clk in r15, 2.313 ns and
-2.310 ns in l03. The block's share is the period less the budget outside
+corner: 2.679 ns for clk and 2.502 ns for axi_clk in r16, 2.346 ns and
+2.313 ns in l04. The block's share is the period less the budget outside
 it. An input's setup figure is the latest that its data may arrive after
 the mean clock arrival, less the share; an output's figure is its latest
 clock-to-output delay after the mean arrival. Every group of both
@@ -99,40 +99,40 @@ revisions is within its share.
 
    * - group
      - clock, budget outside, share
-     - base (r15), slow view: input setup or latest output, ns
-     - final revision (l03), same
+     - base (r16), slow view: input setup or latest output, ns
+     - final revision (l04), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 4.016, 4.289, 1.944
-     - setup 3.971, 4.408, 1.524
+     - setup 3.199, 4.540, 1.799
+     - setup 2.757, 3.553, 1.678
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.125
-     - 2.011
+     - 2.200
+     - 1.934
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 3.891, 4.222, 2.131, 4.220
-     - setup 2.905, 4.230, 1.384, 4.112
+     - setup 3.386, 4.190, 2.325, 4.189
+     - setup 2.426, 3.929, 1.257, 3.858
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 3.055, 2.352, 2.122, 2.094
-     - 2.854, 2.450, 2.272, 1.900
+     - 2.424, 2.058, 2.092, 2.211
+     - 2.387, 2.122, 2.125, 1.841
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.113
-     - setup 1.624
+     - setup 1.093
+     - setup 1.638
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 2.289, 2.574
-     - 2.158, 2.031
+     - 1.962, 1.780
+     - 2.053, 1.907
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
-     - setup 2.467 at most (s_axi_wvalid)
-     - setup 2.458 at most (s_axi_wvalid)
+     - setup 2.378 at most (s_axi_wvalid)
+     - setup 2.508 at most (s_axi_wvalid)
    * - s_axi_* outputs
      - axi_clk, 8.7, 8.690
-     - 1.958 at most (s_axi_rdata)
-     - 1.967 at most (s_axi_rdata)
+     - 1.934 at most (s_axi_rdata)
+     - 1.930 at most (s_axi_rdata)
 
 Power
 -----

@@ -198,3 +198,20 @@ base's netlist and is withdrawn. Both are now set with ``=``. On l04's
 layout netlist the scan shift passes 8 of 8 chains (6,098 flops, 1,778
 cycles), and its broken-chain run fails chains 1 to 6 and passes 0 and 7,
 as it should.
+
+A third ECO round, tried again
+------------------------------
+
+A third round of the flow's ECO script on l04's final database (a scratch
+build, not in the flow) stopped in its first setup repair, as the trials
+on l03 had::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# odb::dbITerm::disconnect()
+     4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*)
+
+It stopped the same way with every net's routing guides cleared first
+(80,617 nets), so stale guides are not the cause. The second round on a
+database of one round runs; a database of two rounds is what the repair
+cannot take.

@@ -12,7 +12,7 @@ half that rate.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed GDS of run r15 (frame-buffer SRAMs along the
+The picture is the routed GDS of run r16 (frame-buffer SRAMs along the
 north edge, map banks mirrored along the south edge, logic band between
 them, the central channels carrying the point and tile ports); the final
 revision's is runs/layout_routed_lm.png.
@@ -21,43 +21,63 @@ revision's is runs/layout_routed_lm.png.
 
 The design is **not signed off**, and release 1.0 is not declared.
 
-Runs r15 (base) and l03 (final revision) are one `make -j2 signoff
-SIGNOFF_ARGS=--record` on commit 8ff78d4, in this checkout on the build
-machine: both revisions from synthesis to GDS and hand-off views, then
-`signoff run` in full on each configuration (r15s, l03s), beside the
-locked limits, and the project's own scripts. The run record is
-runs/r15_release_build.rst.
+Runs r16 (base) and l04 (final revision) are one `make -j2 views
+lm-views` on commit 6179989, in this checkout on the build machine, from
+the grid stage (synthesis unchanged) to GDS and hand-off views. `signoff
+run --record` in full on each configuration (r16s, l04s) was started by
+hand as soon as each revision's views were written, beside the locked
+limits, and the project's own scripts were run by hand on both builds.
+The run record is runs/r16_transition_limit_and_diodes.rst; the last
+single `make -j2 signoff` from synthesis is r15 (runs/r15_release_build.rst).
 
-What r15 fixed, each at its cause (run records of r14 and r15):
-- DRC. Every marker of r14s (804 M1.b, 8 NW.b1) lay on the seams of the
-  abutted SRAM pairs; the SRAMs of a pair now stand 4.80 um apart
-  (floorplan notes, section Macro rows). DRC now passes in both revisions (r15s, l03s).
-- SRAM clock lead. Frame buffer 3 was 0.242 ns ahead of its registers in
-  r14; the tree stage now rebuilds a chain that its correction leaves off,
-  and all eight SRAMs pass the clock report in both revisions (r15 0.547
-  to 0.693 ns, l03 0.367 to 0.632 ns).
+What r16 fixed, each at its cause (run record of r16):
+- Routed slack. r15 met setup within 0.1 ns after the tree and missed it
+  by 1.420 ns once routed. The global-route stage had put the SRAM antenna
+  diodes in before its repair, which counted them as fanout and split 36
+  SRAM input nets into chains of single buffers; and no repair touched
+  weak cells on long wires (an xnor2_1 at 1.66 ns of slew ended the base's
+  worst sign-off path). The diodes now go in after the repair, the flow
+  holds nets to its own 1.0 ns transition limit before routing, and the
+  ECO rounds legalize with unchanged cells locked. Routed setup went from
+  -1.420 to -0.444 ns (base) and from -1.312 to -0.503 ns (final revision).
+- Capacitance. The base's lane read data pin over 300 fF in r15s is gone:
+  the electrical check passes in both revisions (r16s, l04s).
+- Final revision equivalence. The proof passes in full on l04's netlist
+  (l04s). On l03 the check passed on the tree, routed and first ECO
+  databases and left the same two multiplier registers undecided on the
+  second ECO round's: a netlist-dependent hard proof, not an RTL fault.
 
-What stays open (signoff/pending, and the record of r15):
-- Setup at the slow corner, functional mode: -0.099 ns on 3 endpoints in
-  the base (u_solver.u_multiplier.factor_a[18] to high_product[26]), -0.445
-  ns on 5 endpoints in the final revision (fusion lane 1, elevation_3 to
-  base_elevation_4). In both, the delay sits in cells with no larger size
-  (xnor2_1, nand4_1, o21ai_1) driving 100 to 220 fF of wire. A third ECO
-  round to buffer them crashed OpenROAD (signal 11 in the global router's
-  callback during repair) on the second round's database.
-- Capacitance: one lane read data register output at 354.1 fF (slow) and
-  318.1 fF (typical) against 300 fF in the base, after the ECO's reroute.
+What stays open (signoff/pending, and the record of r16):
+- Setup at the slow corner, functional mode: -0.097 ns on 3 of 12,600
+  endpoints in the base (fusion lane 1, elevation_3[9] to weighted_4[20],
+  TNS -0.209 ns), -0.013 ns on 1 of 13,104 in the final revision (fusion
+  lane 1, current[16] to base_elevation_4[5]). Both paths cross between
+  copies of a lane clock gate whose arrivals differ by 0.38 to 0.43 ns
+  against the path, and each ECO round's reroute still costs 0.06 to 0.5
+  ns against its estimate.
+- The clock report fails the base's map bank 1: its clock pin is 0.724 ns
+  ahead of its registers at the slow corner (0.3 to 0.7 ns wanted; the
+  tree stage had it at 0.568 ns on the placement estimate). The final
+  revision's eight SRAMs pass (0.393 to 0.700 ns).
 - The utilization script fails the base at 51.44% against 51%: the outline
   is frozen at the locked die area, and the fusion lane change of r12 added
   the 0.44 points after it was sized. One more row would take the die over
   the locked 2,972,605 um2. (The floorplan check in CI allows one point.)
+- Weakness: should an ECO round's locked legalization fail, the fallback
+  moves every cell (seen in a trial on r15's database, where 9 upsized
+  flip-flops found no room); it did not happen in r16 or l04.
 
-Everything else that sign-off judges passes in both revisions: lock,
-design, bench, coverage, mutants, gate-level runs, size, structure,
-equivalence, RTL match, crossings, the frozen floorplan (final revision),
-placement, macros, grid, routing, antennas, power, IR drop, corners,
-parasitics, clocks, SDC, constraints and exceptions; hold is met at all
-six corner and mode pairs in both. Sign-off's verdict is SIGNOFF FAIL for both: the base fails slack and electrical (above), the final revision slack and equivalence, where the proof left 2 of 6,098 registers (u_solver.u_multiplier.low_product[32] and [33]) undecided (open; the l02 netlist of the same RTL passed).
+Sign-off as run: r16s and l04s read the pending list as it stood when
+they started, with the rows of r15s's capacitance pin and l03s's
+undecided proof, so their electrical (base) and equiv (final revision)
+checks failed only on "nothing fails under the pending row"; both rows are
+now removed. Every other check that had ended when this was written
+passes in both revisions except slack (open, above): lock, design, bench,
+coverage, mutants, gate-level runs, size, structure, equivalence, RTL
+match, crossings, the frozen floorplan (final revision), placement, macros,
+grid, routing, antennas, power, IR drop, LVS, corners, parasitics, clocks,
+SDC, constraints and exceptions; hold is met at all six corner and mode
+pairs in both. The DRC decks of both had not ended when this was landed, so DRC of this layout is not judged (r15s and l03s passed DRC on the same floorplan). Neither revision is signed off.
 
 RTL freeze is declared (specification, section RTL freeze), so an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -66,26 +86,26 @@ um, aspect 3.55, and the locked limits hold it as a goal.
 
 | target (specification) | base: measured | final revision: measured | run |
 | --- | --- | --- | --- |
-| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | func -0.099 ns on 3 endpoints (open); shift +9.869 ns | func -0.445 ns on 5 endpoints (open); shift +10.336 ns | r15s, l03s (8ff78d4) |
-| setup at typical and fast | +1.880, +2.861 ns | +1.939, +2.903 ns | r15s, l03s |
-| hold met at every corner, both modes | met at all six, worst +0.024 ns (fast) | met at all six, worst +0.031 ns (fast) | r15s, l03s |
-| frozen outline and pins (final revision) | | frozen check passes | l03s |
-| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | met | r15s, l03s |
-| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | every group within its share in the slow Liberty view | same | r15, l03 views (integration notes, section Port budgets against the Liberty view) |
-| slew, capacitance and fanout limits | 1 capacitance pin over, 354.1 fF slow and 318.1 fF typical against 300 fF (open) | electrical check passes | r15s, l03s |
-| clock pin slew at most 150 ps at typical; clocks | clocks check passes | passes | r15s, l03s |
-| static IR drop 3% per rail | 0.08% VDD, 0.08% VSS; power passes | 0.07% VDD, 0.07% VSS; power passes | r15s, l03s |
-| DRC, LVS, antennas | DRC, LVS and antennas pass | DRC, LVS and antennas pass | r15s, l03s |
-| starting utilization 51%; about 55% for the final revision | 51.44%, utilization script fails (open, above) | 53.25%, within 52.5 to 57.5% | r15, l03, utilization script |
-| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r15 |
-| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 76,847 cells after routing; size passes | 78,262; size passes | r15, l03 flow reports; r15s, l03s |
-| SRAM clock pins about 0.5 ns ahead of the registers around them | 8 of 8 within 0.3 to 0.7 ns (0.547 to 0.693) | 8 of 8 (0.367 to 0.632) | r15, l03 clock report |
-| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist; the broken-chain run fails as it should | 8 of 8 shift through; broken-chain run fails as it should | r15, l03 scan shift |
-| no control output unknown after reset | pass (CI, same RTL) | pass (run l02 session, same RTL) | r15, l03 four-state |
-| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,179 cycles; goal passes | bench (CI), l03s |
-| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | pass | r15s, l03s |
-| mutants 85% caught, 70% in control logic | mutants check passes | passes | r15s, l03s |
-| coverage 90% of lines and branches | passes | passes | r15s, l03s |
+| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | func -0.097 ns on 3 endpoints (open); shift +11.318 ns | func -0.013 ns on 1 endpoint (open); shift +12.020 ns | r16s, l04s (6179989) |
+| setup at typical and fast | +1.902, +2.883 ns | +2.090, +2.987 ns | r16s, l04s |
+| hold met at every corner, both modes | met at all six, worst +0.028 ns (fast) | met at all six, worst +0.030 ns (fast) | r16s, l04s |
+| frozen outline and pins (final revision) | | frozen check passes | l04s |
+| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | met | r16s, l04s |
+| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | every group within its share in the slow Liberty view | same | r16, l04 views (integration notes, section Port budgets against the Liberty view) |
+| slew, capacitance and fanout limits | electrical check's items pass | electrical check passes | r16s, l04s |
+| clock pin slew at most 150 ps at typical; clocks | clocks check passes | passes | r16s, l04s |
+| static IR drop 3% per rail | 0.08% VDD, 0.08% VSS; power passes | 0.07% VDD, 0.08% VSS; power passes | r16s, l04s |
+| DRC, LVS, antennas | LVS and antennas pass; DRC had not ended when this was landed, and is not judged | LVS and antennas pass; DRC had not ended when this was landed, and is not judged | r16s, l04s |
+| starting utilization 51%; about 55% for the final revision | 51.44%, utilization script fails (open, above) | 53.25%, within 52.5 to 57.5% | r16, l04, utilization script |
+| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r16 |
+| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 80,591 cells after routing; size passes | 81,906; size passes | r16, l04 flow reports; r16s, l04s |
+| SRAM clock pins about 0.5 ns ahead of the registers around them | 7 of 8 within 0.3 to 0.7 ns; map bank 1 at 0.724 ns (open, above) | 8 of 8 (0.393 to 0.700) | r16, l04 clock report |
+| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist; the broken-chain run fails as it should | 8 of 8 (6,098 flops) on l04's own layout netlist; broken-chain run fails as it should | r16, l04 scan shift |
+| no control output unknown after reset | pass | pass | r16, l04 four-state |
+| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,179 cycles; goals not yet judged (they come after DRC in l04s); goal passed in l03s on the same RTL | bench, l04s |
+| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | pass | r16s, l04s |
+| mutants 85% caught, 70% in control logic | mutants check passes | passes | r16s, l04s |
+| coverage 90% of lines and branches | passes | passes | r16s, l04s |
 
 In r09 the lock check had no locked limits beside the clone and compared
 nothing (not applicable); signoff/mosaicker.limits.toml equals the locked
