@@ -259,7 +259,7 @@ at the stage reached (ideal clocks through r04).
      - -1.27 (placement), -0.08 (tree), -0.21 (sign-off)
      - met (sign-off)
      - 0
-     - 0 (router); sign-off drc in r16s
+     - 0 (router); sign-off drc had not ended at landing
      - 1,139,928
    * - l04, l04s
      - 6179989
@@ -268,7 +268,7 @@ at the stage reached (ideal clocks through r04).
      - -5.81 (placement), 0 (tree), -0.013 (sign-off)
      - met (sign-off)
      - 0
-     - 0 (router); sign-off drc in l04s
+     - 0 (router); sign-off drc had not ended at landing
      - 1,157,770
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is

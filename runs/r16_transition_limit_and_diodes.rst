@@ -215,3 +215,28 @@ It stopped the same way with every net's routing guides cleared first
 (80,617 nets), so stale guides are not the cause. The second round on a
 database of one round runs; a database of two rounds is what the repair
 cannot take.
+
+Sign-off
+--------
+
+r16s and l04s passed every check that had ended at landing except slack
+(setup at the slow corner, functional mode; above) and, only because the
+run read the pending rows as they stood at its start, electrical (base)
+and equiv (final revision), whose rows said nothing failed under them.
+Hold is met at all six corner and mode pairs: worst +0.028 ns (r16s) and
++0.030 ns (l04s), both at the fast corner. IR drop is 0.08% and 0.08%
+(r16s) and 0.07% and 0.08% (l04s) on VDD and VSS. The DRC decks had not
+ended at landing, nor had the checks after them (levels, goals, faults,
+record), so DRC of r16 and l04 is not judged here and runs/signoff.csv
+was not written by these runs.
+
+The project's scripts on r16: utilization fails (51.44% against 51%, as
+in r15), the clock report fails map bank 1 (0.724 ns ahead of its 198
+registers, 0.3 to 0.7 ns wanted; the tree stage had 0.568 ns at the
+placement estimate), and scan shift, four-state and SRAM activity pass,
+each fault run failing as it should. On l04: utilization 53.25% (passes),
+the clock report passes all eight SRAMs (0.393 to 0.700 ns), scan shift
+passes on l04's own netlist, four-state and SRAM activity pass. The worst
+paths between the clocks at the slow corner: clk to axi_clk setup +3.049
+and hold +0.462 ns, axi_clk to clk setup +0.482 and hold +0.370 ns (r16);
++3.734, +0.441, +0.165 and +0.675 ns (l04).
