@@ -131,6 +131,18 @@ ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 # (about 0.1 ns at the slow corner) instead of the delay cell
 ECO_BUFFER_RESERVE ?= 0.3
 ECO_HOLD_BUFFER ?= sg13g2_buf_1
+# an sram clock pin whose lead over its neighbours is within ECO_LEAD_GUARD
+# of either end of SRAM_CLOCK_LEAD +- SRAM_LEAD_TOLERANCE is moved in by a
+# clock buffer while its read data keep ECO_LEAD_RESERVE of setup slack
+ECO_LEAD_GUARD ?= 0.05
+ECO_LEAD_RESERVE ?= 0.3
+# useful skew in the ECO rounds (flow/eco.tcl): endpoints under the target
+# after sizing, whose register launches and holds with the reserves
+USEFUL_SKEW_TARGET ?= 0.15
+USEFUL_SKEW_SETUP_RESERVE ?= 0.35
+USEFUL_SKEW_HOLD_RESERVE ?= 0.2
+USEFUL_SKEW_STAGES ?= 2
+USEFUL_SKEW_MAX ?= 40
 # clock sink slew at the slow corner above which an ECO splits the leaf net
 CLOCK_SLEW_SLOW ?= 0.16
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -111,6 +111,102 @@ dict for {net pins} $slow_sinks {
     incr split_clocks
 }
 
+# Each sram clock pin should lead the clk registers within
+# SRAM_NEIGHBOURHOOD um of it by SRAM_CLOCK_LEAD, within SRAM_LEAD_TOLERANCE
+# (the tree stage's chains, flow/cts.tcl); run r16 routed map bank 1 at a
+# lead of 0.724 ns against 0.7. A pin that leads by more than the tolerance
+# less ECO_LEAD_GUARD gets a clock buffer in front of it, against the pin,
+# while its read data pins keep ECO_LEAD_RESERVE of setup slack, one buffer
+# at a time and up to three. A pin that lags is only reported: moving its
+# chain to an earlier tap is the tree stage's work.
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+proc pin_xy {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    return [list $x $y]
+}
+set clock_registers {}
+set sram_clocks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clocks $pin
+    } else {
+        lappend clock_registers $pin
+    }
+}
+if {[llength $sram_clocks] != 8} {
+    fail "expected 8 sram clock pins on clk, found [llength $sram_clocks]"
+}
+proc sram_lead {pin} {
+    lassign [pin_xy $pin] x0 y0
+    set reach [dbu $::env(SRAM_NEIGHBOURHOOD)]
+    set total 0.0
+    set count 0
+    foreach register $::clock_registers {
+        lassign [pin_xy $register] x y
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+            set total [expr {$total + [late_arrival $register]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        fail "no clk register within $::env(SRAM_NEIGHBOURHOOD) um of [get_full_name $pin]"
+    }
+    return [expr {$total / $count - [late_arrival $pin]}]
+}
+proc worst_setup {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set lead_high [expr {$::env(SRAM_CLOCK_LEAD) + $::env(SRAM_LEAD_TOLERANCE) - $::env(ECO_LEAD_GUARD)}]
+set lead_low [expr {$::env(SRAM_CLOCK_LEAD) - $::env(SRAM_LEAD_TOLERANCE) + $::env(ECO_LEAD_GUARD)}]
+set lead_buffers 0
+foreach pin $sram_clocks {
+    set name [get_full_name $pin]
+    set macro [get_cells -of_objects $pin]
+    for {set step 0} {$step < 3} {incr step} {
+        set lead [sram_lead $pin]
+        set reserve [worst_setup [get_pins -of_objects $macro -filter "direction == output"]]
+        puts [format "sram clock lead: %s %.3f ns, read data setup slack %.3f ns" $name $lead $reserve]
+        if {$lead < $lead_low} {
+            puts [format "  %s lags: %.3f ns of lead, under %.3f ns" $name $lead $lead_low]
+            break
+        }
+        if {$lead <= $lead_high} break
+        if {$reserve < $::env(ECO_LEAD_RESERVE)} {
+            puts "  $name kept: its read data cannot pay for a later clock"
+            break
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set pin_box [$iterm getBBox]
+        set macro_box [[$iterm getInst] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] - [dbu 2]}]
+        } else {
+            set y [expr {[$macro_box yMax] + [dbu 2]}]
+        }
+        insert_buffer -buffer_cell $::env(CTS_BUFFERS) -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+            -buffer_name ${to}_sram_clock_$lead_buffers -net_name ${to}_sram_clock_net_$lead_buffers
+        incr lead_buffers
+    }
+}
+puts "$lead_buffers clock buffers delay sram clock pins"
+# After insert_buffer on a clock net with the SPEF loaded, the worst slack
+# that repair reads went stale: -5.833 ns on l04's final database where no
+# path is under -0.013 ns. Timing from scratch mends it.
+sta::arrivals_invalid
+
 # Nets that are over the fanout limit only by their antenna diodes, with a
 # driver inside the slew limit, are kept from repair_design, which would
 # split them behind buf_1 cells (diode_fanout_nets in flow/setup.tcl).
@@ -142,6 +238,90 @@ repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_
 # routed. Removing such runs in the ECO crashed the router's callback.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 slacks "setup repaired"
+
+# Useful skew. Lane registers hang on copies of their unit's clock gate
+# whose subtrees the tree builder balances coarsely: r16s's worst path
+# captured 0.43 ns earlier than it launched (2.32 against 2.75 ns), l04s's
+# 0.38 ns, and each capture register launched paths with 1.0 and 4.7 ns to
+# spare and held with 0.31 and 0.45 ns (scan_en free). Where sizing left
+# an endpoint under USEFUL_SKEW_TARGET, its register goes behind a clock
+# buffer of its own (with the other such registers of its leaf net), as
+# long as every path that it launches keeps USEFUL_SKEW_SETUP_RESERVE of
+# setup slack and every data input USEFUL_SKEW_HOLD_RESERVE of hold slack,
+# with scan_en free so that shift paths count. Such a buffer adds about
+# 0.1 ns at the slow corner and less at the fast one, and the hold mending
+# below still follows. Up to USEFUL_SKEW_STAGES buffers can stack on one
+# register, and each round adds at most USEFUL_SKEW_MAX.
+proc worst_hold {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set skew_buffers 0
+for {set stage 0} {$stage < $::env(USEFUL_SKEW_STAGES) && $skew_buffers < $::env(USEFUL_SKEW_MAX)} {incr stage} {
+    set short [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $::env(USEFUL_SKEW_TARGET)] {
+        set pin [$path_end pin]
+        dict set short [get_full_name $pin] $pin
+    }
+    unset_case_analysis [get_ports scan_en]
+    set leaves [dict create]
+    set kept 0
+    foreach {name pin} $short {
+        if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+        set clock_pin [get_pins [get_full_name $cell]/CLK]
+        if {[dict exists $leaves [get_full_name $clock_pin]]} continue
+        set launch [worst_setup [get_pins -of_objects $cell -filter "direction == output"]]
+        set inputs {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] ne "CLK"} {
+                lappend inputs $input
+            }
+        }
+        set hold [worst_hold $inputs]
+        if {$launch < $::env(USEFUL_SKEW_SETUP_RESERVE) || $hold < $::env(USEFUL_SKEW_HOLD_RESERVE)} {
+            puts [format "  %s kept: launch setup %.3f ns, hold %.3f ns" $name $launch $hold]
+            incr kept
+            continue
+        }
+        puts [format "  %s %.3f ns: launch setup %.3f ns, hold %.3f ns" $name [get_property $pin slack_max] $launch $hold]
+        dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    if {![dict size $leaves]} break
+    dict for {net pins} $leaves {
+        if {$skew_buffers >= $::env(USEFUL_SKEW_MAX)} break
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [pin_xy $pin] px py
+            incr x $px
+            incr y $py
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        insert_buffer -buffer_cell $::env(CTS_BUFFERS) -net $net -load_pins $pins \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name ${to}_skew_$skew_buffers -net_name ${to}_skew_net_$skew_buffers
+        incr skew_buffers
+    }
+    sta::arrivals_invalid
+    puts "useful skew stage $stage: [dict size $short] endpoints under $::env(USEFUL_SKEW_TARGET) ns, [dict size $leaves] leaf groups delayed, $kept kept"
+    slacks "useful skew stage $stage"
+}
+puts "$skew_buffers useful skew buffers"
+if {$skew_buffers} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
+    slacks "setup repaired after useful skew"
+}
 if {[llength $held]} {
     unset_dont_touch $held
 }
