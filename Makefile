@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: lm-utilization lm-utilization-fault lm-four-state lm-sram-activity
-.PHONY: openroad-script all synth floorplan pdn place cts grt route eco eco2 finish gds views signoff \
+.PHONY: openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault sram-activity sram-activity-fault check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault lm-signoff-intake lm-source signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
@@ -113,27 +113,32 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl,$(@D)/route.log)
 
 # repair of what the extracted wires leave, rerouting only the nets it
-# touches; a clean routed database passes through unchanged. Two rounds:
-# eco starts from route, eco2 from eco, each on its input's extraction.
+# touches; a clean routed database passes through unchanged. Three rounds:
+# eco starts from route, eco2 from eco and eco3 from eco2, each on its
+# input's extraction. The third, and the final revision's second
+# (ECO2_SCRIPT), run flow/eco_sizing.tcl, whose setup repair swaps no pins:
+# the pin swap crashed OpenROAD on databases that a round had edited.
 ECO_SETTINGS := WIRE_ESTIMATE_SCALE GRT_ITERATIONS ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN FLOW_MAX_TRANSITION MAX_FANOUT ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL ECO_BUFFER_RESERVE ECO_HOLD_BUFFER \
     CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS SRAM_CLOCK_LEAD SRAM_LEAD_TOLERANCE SRAM_NEIGHBOURHOOD \
     ECO_LEAD_GUARD ECO_LEAD_RESERVE USEFUL_SKEW_TARGET USEFUL_SKEW_SETUP_RESERVE USEFUL_SKEW_HOLD_RESERVE USEFUL_SKEW_STAGES USEFUL_SKEW_MAX
 define eco_round
 $$(BUILD)/$(2)/inputs.sha256: $$(BUILD)/$(1)/$$(DESIGN).odb FORCE
-	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl,$$(ECO_SETTINGS))
+	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl $$(filter-out flow/eco.tcl,$(3)),$$(ECO_SETTINGS))
 
 $$(BUILD)/$(2)/$$(DESIGN).odb: $$(BUILD)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
 	$$(call run,STAGE=$(1) $$(OPENROAD) flow/extract.tcl,$$(@D)/extract.log)
 	python3 flow/scale_spef.py $$(BUILD)/$(1)/$$(DESIGN).spef $$(BUILD)/$(1)/$$(DESIGN)_slow.spef $$(SLOW_RC_SCALE)
 	python3 flow/scale_spef.py $$(BUILD)/$(1)/$$(DESIGN).spef $$(BUILD)/$(1)/$$(DESIGN)_fast.spef $$(FAST_RC_SCALE)
-	$$(call run,ECO_FROM=$(1) ECO_TO=$(2) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) flow/eco.tcl,$$(@D)/eco.log)
+	$$(call run,ECO_FROM=$(1) ECO_TO=$(2) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $(3),$$(@D)/eco.log)
 endef
-$(eval $(call eco_round,route,eco))
-$(eval $(call eco_round,eco,eco2))
+ECO2_SCRIPT ?= flow/eco.tcl
+$(eval $(call eco_round,route,eco,flow/eco.tcl))
+$(eval $(call eco_round,eco,eco2,$(ECO2_SCRIPT)))
+$(eval $(call eco_round,eco2,eco3,flow/eco_sizing.tcl))
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco2/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco3/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL MAX_FANOUT)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
@@ -179,6 +184,7 @@ grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 eco2: $(BUILD)/eco2/$(DESIGN).odb
+eco3: $(BUILD)/eco3/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -338,11 +344,12 @@ lm-source:
 # adjustments; it holds back 0.05 less on Metal3 and Metal5.
 LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 # Its detailed routes run beside the base's, so they take one thread less
-# (15 cores between them).
+# (15 cores between them). Its second ECO round sizes without pin swaps:
+# run l05's crashed in the pin swap on its first round's database.
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS)
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

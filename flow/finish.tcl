@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage eco2
+load_stage eco3
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
