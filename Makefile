@@ -116,8 +116,10 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # touches; a clean routed database passes through unchanged. Three rounds:
 # eco starts from route, eco2 from eco and eco3 from eco2, each on its
 # input's extraction. The third, and the final revision's second
-# (ECO2_SCRIPT), run flow/eco_sizing.tcl, whose setup repair swaps no pins:
-# the pin swap crashed OpenROAD on databases that a round had edited.
+# (ECO2_SCRIPT), run flow/eco_sizing.tcl: the global router in incremental
+# mode around the edits, and setup repair by sizing, since repair crashed
+# OpenROAD on databases that a round had edited. The finishing stage reads
+# FINAL_FROM, the last round.
 ECO_SETTINGS := WIRE_ESTIMATE_SCALE GRT_ITERATIONS ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN FLOW_MAX_TRANSITION MAX_FANOUT ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL ECO_BUFFER_RESERVE ECO_HOLD_BUFFER \
     CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS SRAM_CLOCK_LEAD SRAM_LEAD_TOLERANCE SRAM_NEIGHBOURHOOD \
     ECO_LEAD_GUARD ECO_LEAD_RESERVE USEFUL_SKEW_TARGET USEFUL_SKEW_SETUP_RESERVE USEFUL_SKEW_HOLD_RESERVE USEFUL_SKEW_STAGES USEFUL_SKEW_MAX
@@ -138,8 +140,9 @@ $(eval $(call eco_round,eco,eco2,$(ECO2_SCRIPT)))
 $(eval $(call eco_round,eco2,eco3,flow/eco_sizing.tcl))
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco3/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL MAX_FANOUT)
+FINAL_FROM ?= eco3
+$(BUILD)/final/inputs.sha256: $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL MAX_FANOUT FINAL_FROM)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,$(@D)/finish.log)
@@ -344,12 +347,14 @@ lm-source:
 # adjustments; it holds back 0.05 less on Metal3 and Metal5.
 LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 # Its detailed routes run beside the base's, so they take one thread less
-# (15 cores between them). Its second ECO round sizes without pin swaps:
-# run l05's crashed in the pin swap on its first round's database.
+# (15 cores between them). Its second ECO round runs flow/eco_sizing.tcl
+# (run l05's crashed in the pin swap on its first round's database), and
+# it has no third: two rounds and sign-off of both revisions fit one
+# working session beside the base's three.
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl FINAL_FROM=eco2
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage eco3
+load_stage $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
