@@ -270,6 +270,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off drc had not ended at landing
      - 1,157,770
+   * - r17, r17s
+     - 88e7ff7 (first two ECO rounds), fd78dea (third round, finishing)
+     - ECO rounds rerun on r16's routed database: useful skew, sram clock leads, a third round with the router in incremental mode; sign-off started by hand on the views (r17s)
+     - -0.444 (routed), -0.204 (first round), -0.029 (second round), +0.075 (third round, flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.028 at the fast corner
+     - 0
+     - 0 (router); sign-off drc passes (r17s, 3 of 3)
+     - 1,141,080
+   * - l05, l05s
+     - 88e7ff7 (first ECO round), fd78dea (second round, finishing)
+     - ECO rounds rerun on l04's routed database as r17's, two rounds; the first run of the second round crashed in a pin swap; sign-off started by hand (l05s)
+     - -0.503 (routed), -0.435 (first round), -0.411 (second round, flow report, input delay referred to a register at 2.73 ns), -0.026 (sign-off, 1 endpoint)
+     - -0.026 (sign-off)
+     - met (sign-off), +0.029 at the fast corner
+     - 0
+     - 0 (router); sign-off drc not judged (l05s stopped by the out-of-memory killer)
+     - 1,159,937
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

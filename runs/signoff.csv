@@ -1,18 +1,18 @@
 name,figure,value
 mosaicker,bench_frame_cycles,13209
-mosaicker,cell_area_um2,1.08237e+06
+mosaicker,cell_area_um2,1.14108e+06
 mosaicker,core_area_um2,2.93933e+06
 mosaicker,die_area_um2,2.9726e+06
 mosaicker,excepted_endpoints,8
 mosaicker,exceptions,7
-mosaicker,hold_slack_ns,0.023808
+mosaicker,hold_slack_ns,0.027689
 mosaicker,max_delays_ns,52.17
 mosaicker,period_ns,8.695
-mosaicker,power_mw,66.0414
-mosaicker,setup_slack_ns,-0.099257
+mosaicker,power_mw,67.4191
+mosaicker,setup_slack_ns,0.07516
 mosaicker,synth_cells,119601
 mosaicker,timed_endpoints,30648
-mosaicker,wire_length_um,5.1177e+06
+mosaicker,wire_length_um,5.22523e+06
 mosaicker_lm,bench_frame_cycles,14179
 mosaicker_lm,cell_area_um2,1.10188e+06
 mosaicker_lm,core_area_um2,2.93933e+06
