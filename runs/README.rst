@@ -270,7 +270,7 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off drc had not ended at landing
      - 1,157,770
-   * - r17, r17s
+   * - r17, r17s, r17s2 (SIGNOFF PASS)
      - 88e7ff7 (first two ECO rounds), fd78dea (third round, finishing)
      - ECO rounds rerun on r16's routed database: useful skew, sram clock leads, a third round with the router in incremental mode; sign-off started by hand on the views (r17s)
      - -0.444 (routed), -0.204 (first round), -0.029 (second round), +0.075 (third round, flow report and sign-off)

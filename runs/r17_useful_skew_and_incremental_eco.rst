@@ -204,10 +204,10 @@ decks, 7,132 s), and its verdict is SIGNOFF FAIL for one item only: slack
 failed on "nothing fails under the pending row", since every setup item
 passes. Its figures are in runs/signoff.csv. The row then came out
 (commit 684c088), and a second run on the same views (r17s2, ``--out
-build/signoff/mosaicker-r17s``) passed every check that had ended at
-landing, slack among them (30 of 30 items); its DRC, levels, goals,
-faults and record had not ended, so no run has yet given SIGNOFF PASS
-for the base.
+build/signoff/mosaicker-r17s``) passed every check, slack (30 of 30 items) and DRC
+(3 of 3, 6,746 s) among them, and ended::
+
+    SIGNOFF PASS mosaicker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Timing in r17s, worst slack by mode and corner (ns)::
 

@@ -19,14 +19,11 @@ revision's is runs/layout_routed_lm.png (run l05).
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared. The
-base now meets every check in sign-off: its run r17s passed DRC and every
-setup and hold item, and failed only because the base's setup row was
-still in signoff/pending ("nothing fails under the pending row"); the
-rerun with the row removed (r17s2) had passed every check that had ended
-at landing, slack among them, but not yet reached DRC. No run has yet
-given SIGNOFF PASS for the base. The final revision misses setup by
-0.026 ns (l05s).
+The base revision is signed off: r17s2, `signoff run` in full on
+signoff/mosaicker.toml on r17's views with the base's setup row removed
+from signoff/pending, ended SIGNOFF PASS (29 checks passed, DRC 3 of 3
+among them). Release 1.0 is not declared: the final revision misses
+setup by 0.026 ns (l05s) and its DRC is not judged.
 
 Runs r17 (base) and l05 (final revision) reran the ECO rounds and the
 finishing stages on r16's and l04's routed databases, whose inputs did not
