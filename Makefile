@@ -349,12 +349,11 @@ LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 # Its detailed routes run beside the base's, so they take one thread less
 # (15 cores between them). Its second ECO round runs flow/eco_sizing.tcl
 # (run l05's crashed in the pin swap on its first round's database), and
-# it has no third: two rounds and sign-off of both revisions fit one
-# working session beside the base's three.
+# it has a third as the base has (run l05, with two, ended at -0.026 ns).
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl FINAL_FROM=eco2
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

@@ -27,6 +27,16 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
     read_spef -corner $scene $build/$from/${design}_$scene.spef
 }
+# The port budgets count from the mean clock arrival at the registers
+# (at_mean_arrival in the constraints), whose reference register is picked
+# when the constraints are read. Read before the wires, it picked one that
+# sat at 2.73 ns on the extraction where the mean was 2.35 ns, and the
+# rounds of run l05 repaired the tile port path against a budget 0.38 ns
+# tighter than sign-off's (-0.411 against -0.026 ns). So the constraints
+# are read again on the extracted wires, as sign-off reads them.
+read_constraints $::env(FUNC_SDC)
+flow_transition_limit
+set_propagated_clock [all_clocks]
 proc slacks {label} {
     puts [format "%s: setup %.3f ns slow, hold %.3f ns fast, %.3f ns slow" $label \
         [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]

@@ -3,11 +3,14 @@
 source flow/setup.tcl
 read_db $build/final/$design.odb
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 foreach scene {slow fast} {
     read_spef -corner $scene $build/final/${design}_$scene.spef
 }
+# the constraints after the wires, so that the port budgets' reference
+# register (at_mean_arrival) is picked on the extracted arrivals, as in
+# sign-off (flow/eco.tcl gives the figures)
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out $build/final
 
