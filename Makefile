@@ -123,9 +123,10 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 ECO_SETTINGS := WIRE_ESTIMATE_SCALE GRT_ITERATIONS ROUTE_THREADS DONT_USE SETUP_MARGIN SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN FLOW_MAX_TRANSITION MAX_FANOUT ECO_HOLD_ROUNDS ECO_SETUP_RESERVE ECO_DELAY_CELL ECO_BUFFER_RESERVE ECO_HOLD_BUFFER \
     CLOCK_SLEW_SLOW CTS_BUFFERS FILL_CELLS LAYER_ADJUSTMENTS SRAM_CLOCK_LEAD SRAM_LEAD_TOLERANCE SRAM_NEIGHBOURHOOD \
     ECO_LEAD_GUARD ECO_LEAD_RESERVE USEFUL_SKEW_TARGET USEFUL_SKEW_SETUP_RESERVE USEFUL_SKEW_HOLD_RESERVE USEFUL_SKEW_STAGES USEFUL_SKEW_MAX
+# eco_round(from,to,script,more scripts that it sources,more settings)
 define eco_round
 $$(BUILD)/$(2)/inputs.sha256: $$(BUILD)/$(1)/$$(DESIGN).odb FORCE
-	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl $$(filter-out flow/eco.tcl,$(3)),$$(ECO_SETTINGS))
+	$$(call stamp,$$< $$(SLOW_LIBS) $$(FAST_LIBS) $$(RC_SETTINGS) $$(RCX_RULES) $$(FUNC_SDC) flow/setup.tcl flow/extract.tcl flow/scale_spef.py flow/eco.tcl $$(filter-out flow/eco.tcl,$(3)) $(4),$$(ECO_SETTINGS) $(5))
 
 $$(BUILD)/$(2)/$$(DESIGN).odb: $$(BUILD)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
@@ -138,6 +139,10 @@ ECO2_SCRIPT ?= flow/eco.tcl
 $(eval $(call eco_round,route,eco,flow/eco.tcl))
 $(eval $(call eco_round,eco,eco2,$(ECO2_SCRIPT)))
 $(eval $(call eco_round,eco2,eco3,flow/eco_sizing.tcl))
+# a fourth round, which the final revision runs: flow/eco_drive.tcl buffers
+# the slow stages that sizing cannot speed (run l06)
+$(eval $(call eco_round,eco3,eco4,flow/eco_drive.tcl,flow/eco_sizing.tcl,DRIVE_STAGE_DELAY DRIVE_BUFFER DRIVE_MAX))
+eco4: $(BUILD)/eco4/$(DESIGN).odb
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
 FINAL_FROM ?= eco3
@@ -349,11 +354,13 @@ LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 # Its detailed routes run beside the base's, so they take one thread less
 # (15 cores between them). Its second ECO round runs flow/eco_sizing.tcl
 # (run l05's crashed in the pin swap on its first round's database), and
-# it has a third as the base has (run l05, with two, ended at -0.026 ns).
+# it has a third as the base has (run l05, with two, ended at -0.026 ns),
+# and a fourth, flow/eco_drive.tcl (run l06, with three, ended at -0.011 ns
+# in the flow on two stages that no size could speed).
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl FINAL_FROM=eco4
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

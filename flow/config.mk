@@ -159,3 +159,12 @@ GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 # the project's own sign-off scripts
 SRAM_NEIGHBOURHOOD ?= 200
 SRAM_LEAD_TOLERANCE ?= 0.2
+
+# the final revision's fourth ECO round (flow/eco_drive.tcl): a stage
+# slower than DRIVE_STAGE_DELAY ns at the slow corner on a path under the
+# setup margin, once sized, gets a DRIVE_BUFFER beside its driver, at most
+# DRIVE_MAX a repair. Run l06's slowest stages other than its two
+# drive-limited ones took 0.29 ns.
+DRIVE_STAGE_DELAY ?= 0.45
+DRIVE_BUFFER ?= sg13g2_buf_4
+DRIVE_MAX ?= 20

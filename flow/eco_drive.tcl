@@ -1,0 +1,84 @@
+# An ECO round as flow/eco_sizing.tcl runs it (the global router in
+# incremental mode, setup repair by sizing), in which every setup repair is
+# followed by one buffer beside the driver of each slow stage that sizing
+# left on a path under the margin. The final revision's fourth round runs it.
+#
+# Run l06's third round sized its last failing path (tile_in_valid to
+# tile_in_ready_reg/D) to +0.069 ns on the estimate, and the final report
+# read -0.011 ns on it once rerouted. Two stages of that path take 0.71 and
+# 0.69 ns, where no other takes more than 0.29 ns: a nand3_1 and a nor3_2,
+# neither with a larger size in the library, each driving about 0.05 pF of
+# wire (184 and 190 um). Sizing cannot speed such a stage; a buffer beside
+# its driver takes the wire off it. repair_timing's own buffering stays
+# off, since in a trial round (run r10) it strung 45 single buffers along
+# one path, which then missed by 2.2 ns once routed; here each slow stage
+# gets one buffer at most, and the round reports each with its stage delay.
+#
+# DRIVE_STAGE_DELAY: a stage slower than this, in ns at the slow corner,
+# counts as slow; DRIVE_BUFFER: the buffer; DRIVE_MAX: at most this many
+# buffers a repair.
+
+# the slow stages on paths under the setup margin: driver pin, input pin and
+# stage delay, sequential cells and macros left out
+proc slow_stages {} {
+    set stages [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)] {
+        set pins [[$path_end path] pins]
+        # pins run from the endpoint back to the startpoint
+        for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+            set out [lindex $pins $i]
+            set in [lindex $pins [expr {$i + 1}]]
+            if {[get_property $out direction] ne "output" || [get_property $in direction] ne "input"} continue
+            set iterm [sta::sta_to_db_pin $out]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            set arrival_out [expr {max([get_property $out arrival_max_rise], [get_property $out arrival_max_fall])}]
+            set arrival_in [expr {max([get_property $in arrival_max_rise], [get_property $in arrival_max_fall])}]
+            set delay [expr {$arrival_out - $arrival_in}]
+            if {$delay > $::env(DRIVE_STAGE_DELAY)} {
+                dict set stages [get_full_name $out] [list $out $delay [get_full_name [$path_end pin]] [$path_end slack]]
+            }
+        }
+    }
+    return $stages
+}
+
+proc buffer_slow_stages {} {
+    set added 0
+    dict for {name stage} [slow_stages] {
+        if {$added >= $::env(DRIVE_MAX)} {
+            puts "drive buffers: DRIVE_MAX ($::env(DRIVE_MAX)) reached, $name left"
+            continue
+        }
+        lassign $stage pin delay endpoint slack
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[catch {insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
+                        -location [list [microns $x] [microns $y]] \
+                        -buffer_name ${::to}_drive_$added -net_name ${::to}_drive_net_$added} message]} {
+            puts "drive buffer after $name not inserted: $message"
+            continue
+        }
+        puts [format "drive buffer %s_drive_%d after %s (%s, %.3f ns, %d loads) on the path to %s (%.3f ns), now %.3f ns" \
+                  $::to $added $name [[$inst getMaster] getName] $delay [llength $loads] $endpoint $slack \
+                  [get_property [get_pins $endpoint] slack_max]]
+        incr added
+    }
+    puts "$added drive buffers"
+    return $added
+}
+
+rename repair_timing drive_repair_timing
+proc repair_timing {args} {
+    drive_repair_timing {*}$args
+    if {[buffer_slow_stages]} {
+        # size again around the new buffers
+        drive_repair_timing {*}$args
+    }
+}
+source flow/eco_sizing.tcl
