@@ -162,7 +162,7 @@ SRAM_LEAD_TOLERANCE ?= 0.2
 
 # the final revision's fourth ECO round (flow/eco_drive.tcl): a stage
 # slower than DRIVE_STAGE_DELAY ns at the slow corner on a path under the
-# setup margin, once sized, gets a DRIVE_BUFFER beside its driver, at most
+# setup margin on the extracted wires gets a DRIVE_BUFFER beside its driver, at most
 # DRIVE_MAX a repair. Run l06's slowest stages other than its two
 # drive-limited ones took 0.29 ns.
 DRIVE_STAGE_DELAY ?= 0.45

@@ -1,7 +1,7 @@
 # An ECO round as flow/eco_sizing.tcl runs it (the global router in
-# incremental mode, setup repair by sizing), in which every setup repair is
-# followed by one buffer beside the driver of each slow stage that sizing
-# left on a path under the margin. The final revision's fourth round runs it.
+# incremental mode, setup repair by sizing), in which every setup repair
+# starts with one buffer beside the driver of each slow stage on a path
+# under the margin. The final revision's fourth round runs it.
 #
 # Run l06's third round sized its last failing path (tile_in_valid to
 # tile_in_ready_reg/D) to +0.069 ns on the estimate, and the final report
@@ -13,6 +13,13 @@
 # off, since in a trial round (run r10) it strung 45 single buffers along
 # one path, which then missed by 2.2 ns once routed; here each slow stage
 # gets one buffer at most, and the round reports each with its stage delay.
+#
+# The stages are found before sizing, on the extracted wires. A resize or a
+# pin swap hands the nets of the cell it touches from the extraction to the
+# placement estimate, which read that path 0.1 ns faster than the routed
+# wires: in the first run of this round, buffering after sizing found no
+# path under the margin (sizing and one pin swap gave +0.085 ns on the
+# estimate, from -0.011 ns extracted) and would have ended as l06 did.
 #
 # DRIVE_STAGE_DELAY: a stage slower than this, in ns at the slow corner,
 # counts as slow; DRIVE_BUFFER: the buffer; DRIVE_MAX: at most this many
@@ -75,10 +82,7 @@ proc buffer_slow_stages {} {
 
 rename repair_timing drive_repair_timing
 proc repair_timing {args} {
+    buffer_slow_stages
     drive_repair_timing {*}$args
-    if {[buffer_slow_stages]} {
-        # size again around the new buffers
-        drive_repair_timing {*}$args
-    }
 }
 source flow/eco_sizing.tcl
