@@ -28,24 +28,40 @@
 # the slow stages on paths under the setup margin: driver pin, input pin and
 # stage delay, sequential cells and macros left out
 proc slow_stages {} {
-    set stages [dict create]
+    # The paths' pins are taken by name first: a property query between
+    # them let the timer free the other paths (signal 11 in Path::vertex).
+    set paths {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
                           -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)] {
-        set pins [[$path_end path] pins]
+        set names {}
+        foreach pin [[$path_end path] pins] {
+            lappend names [get_full_name $pin]
+        }
+        # the path end's own slack is in seconds
+        lappend paths [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] $names]
+    }
+    set stages [dict create]
+    foreach path $paths {
+        lassign $path endpoint slack pins
         # pins run from the endpoint back to the startpoint
         for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
-            set out [lindex $pins $i]
-            set in [lindex $pins [expr {$i + 1}]]
+            set out [get_pins [lindex $pins $i]]
+            set in [get_pins [lindex $pins [expr {$i + 1}]]]
+            if {$out eq "" || $in eq ""} continue
             if {[get_property $out direction] ne "output" || [get_property $in direction] ne "input"} continue
-            set iterm [sta::sta_to_db_pin $out]
-            if {$iterm eq "NULL" || $iterm eq ""} continue
-            set master [[$iterm getInst] getMaster]
+            # a cell's pin is named instance/pin; ports have no instance
+            set name [get_full_name $out]
+            set slash [string last / $name]
+            if {$slash < 0} continue
+            set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
             if {[$master isBlock] || [$master isSequential]} continue
             set arrival_out [expr {max([get_property $out arrival_max_rise], [get_property $out arrival_max_fall])}]
             set arrival_in [expr {max([get_property $in arrival_max_rise], [get_property $in arrival_max_fall])}]
             set delay [expr {$arrival_out - $arrival_in}]
             if {$delay > $::env(DRIVE_STAGE_DELAY)} {
-                dict set stages [get_full_name $out] [list $out $delay [get_full_name [$path_end pin]] [$path_end slack]]
+                dict set stages $name [list $inst $delay $endpoint $slack]
             }
         }
     }
@@ -59,11 +75,10 @@ proc buffer_slow_stages {} {
             puts "drive buffers: DRIVE_MAX ($::env(DRIVE_MAX)) reached, $name left"
             continue
         }
-        lassign $stage pin delay endpoint slack
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
+        lassign $stage inst delay endpoint slack
         lassign [$inst getLocation] x y
-        set net [get_nets -of_objects $pin]
+        set net [get_nets -of_objects [get_pins $name]]
+        puts "drive buffer after $name ([[$inst getMaster] getName], [format %.3f $delay] ns)"
         set loads [get_pins -of_objects $net -filter "direction == input"]
         if {[catch {insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
                         -location [list [microns $x] [microns $y]] \
