@@ -83,51 +83,52 @@ Port budgets against the Liberty view
 
 The table gives each port group's worst figure in each revision's
 slow-corner Liberty view (``scripts/port_figures.py``, which reads
-handoff/mosaicker_slow.lib): the base of run r17 and the final revision of
-run l05, both finished on commit fd78dea. The view counts from the clock
+handoff/mosaicker_slow.lib): the base of run r18 (commit 4f2db9e) and the
+final revision of run l07 (commit 8f22983). The view counts from the clock
 pin, and the budgets from the mean clock arrival at the registers, so the
 figures are moved by the mean arrival that the clock report gave at the
-slow corner: 2.680 ns for clk and 2.502 ns for axi_clk in r17, 2.346 ns and
-2.313 ns in l05. The block's share is the period less the budget outside
+slow corner: 2.681 ns for clk and 2.502 ns for axi_clk in r18, 2.347 ns and
+2.313 ns in l07. The block's share is the period less the budget outside
 it. An input's setup figure is the latest that its data may arrive after
 the mean clock arrival, less the share; an output's figure is its latest
 clock-to-output delay after the mean arrival. Every group of both
 revisions is within its share in the view. The view carries neither the
 clock uncertainty nor the derates of sign-off: the final revision's
-tile_in_valid, 4.341 ns against its share of 4.795 ns here, ends l05's
-worst setup path (open, README).
+tile_in_valid, 4.134 ns against its share of 4.795 ns here, was l06's
+worst setup path before the fourth ECO round buffered it (4.341 ns in
+l05's view).
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock, budget outside, share
-     - base (r17), slow view: input setup or latest output, ns
-     - final revision (l05), same
+     - base (r18), slow view: input setup or latest output, ns
+     - final revision (l07), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 3.200, 4.525, 1.798
-     - setup 2.754, 3.576, 1.687
+     - setup 3.201, 4.526, 1.800
+     - setup 2.754, 3.572, 1.688
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.223
-     - 1.936
+     - 2.205
+     - 1.935
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 3.334, 4.077, 2.324, 4.163
-     - setup 2.432, 4.341, 1.286, 3.943
+     - setup 3.335, 4.099, 2.330, 4.156
+     - setup 2.428, 4.134, 1.261, 4.210
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 2.316, 2.066, 2.094, 2.316
-     - 2.481, 2.121, 2.135, 1.853
+     - 2.305, 2.063, 2.088, 2.314
+     - 2.393, 2.117, 2.129, 1.841
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.094
-     - setup 1.635
+     - setup 1.095
+     - setup 1.636
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 1.961, 1.779
-     - 2.055, 1.909
+     - 1.960, 1.778
+     - 2.054, 1.908
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
      - setup 2.378 at most (s_axi_wvalid)
@@ -146,8 +147,8 @@ to the chip, which must feed every strap from its TopMetal2 grid along the
 north and south edges or across the block. The chip's budget is 3% of static
 IR drop per rail from its pads to the cells. The block's own share, with
 every strap fed at its pin shapes, was 0.08% on VDD and 0.08% on VSS in
-the base revision's sign-off of run r17 (r17s), and 0.08% on each in the
-final revision's (l05s), so nearly the whole budget is left to the chip's
+the base revision's sign-off of run r18 (r18s), and 0.07% on VDD and 0.08% on VSS in the
+final revision's (l07s), so nearly the whole budget is left to the chip's
 grid.
 
 Revisions

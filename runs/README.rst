@@ -288,6 +288,33 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off drc not judged (l05s stopped by the out-of-memory killer)
      - 1,159,937
+   * - r18, r18s, r18rel (SIGNOFF PASS)
+     - 4f2db9e
+     - ECO rounds rerun on r16's routed database with the constraints read again on the extracted wires; sign-off started by hand on the views (r18s)
+     - -0.444 (routed), -0.034 (first round), +0.005 (second round), +0.079 (third round, flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.031 at the fast corner
+     - 0
+     - 0 (router); sign-off drc passes (r18s, 3 of 3); r18rel (--release) passes
+     - 1,141,118
+   * - l06
+     - 4f2db9e
+     - ECO rounds rerun on l04's routed database as r18's, with a third round
+     - -0.503 (routed), -0.151 (first round), -0.043 (second round), -0.011 (third round, flow report; a nand3_1 and a nor3_2 each driving 0.05 pF)
+     - -0.011 (flow)
+     - +0.031 (flow)
+     - 0
+     - 0 (router); sign-off not run
+     - not kept (81,959 cells; l07 rewrote the final report)
+   * - l07, l07s (SIGNOFF PASS)
+     - 8f22983 (fourth round and finishing; its first two runs, at e0a21ef and 8f22983's parent, were stopped or crashed)
+     - a fourth ECO round on l06's third-round database (flow/eco_drive.tcl): one buffer beside each of the two slow stages; sign-off started by hand (l07s)
+     - +0.085 (fourth round, flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.031 at the fast corner
+     - 0
+     - 0 (router); sign-off drc passes (l07s, 3 of 3)
+     - 1,159,605
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
