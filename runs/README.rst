@@ -306,14 +306,14 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off not run
      - not kept (81,959 cells; l07 rewrote the final report)
-   * - l07, l07s (SIGNOFF PASS)
+   * - l07, l07s, l07rel (SIGNOFF PASS)
      - 8f22983 (fourth round and finishing; its first two runs, at e0a21ef and 8f22983's parent, were stopped or crashed)
      - a fourth ECO round on l06's third-round database (flow/eco_drive.tcl): one buffer beside each of the two slow stages; sign-off started by hand (l07s)
      - +0.085 (fourth round, flow report and sign-off)
      - 0 (sign-off)
      - met (sign-off), +0.031 at the fast corner
      - 0
-     - 0 (router); sign-off drc passes (l07s, 3 of 3)
+     - 0 (router); sign-off drc passes (l07s, 3 of 3); l07rel (--release) passes
      - 1,159,605
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is

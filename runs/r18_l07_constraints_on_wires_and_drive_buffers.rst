@@ -188,5 +188,9 @@ rules ("the kit's extra rules were not run: this is a release of over
 10,000 cells"); r18s ran them and passed.
 
 ``signoff run signoff/mosaicker_lm.toml -j 8 --release --out
-build/signoff/mosaicker_lm-l07rel`` was started when l07s ended; it had not
-ended when this record was written.
+build/signoff/mosaicker_lm-l07rel`` was started when l07s ended, on the
+same views, and ended::
+
+    SIGNOFF PASS mosaicker_lm: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC too left out the kit's extra rules; l07s ran them and passed.

@@ -24,7 +24,7 @@ signoff/mosaicker.toml on r18's views, ended SIGNOFF PASS (29 checks
 passed, DRC 3 of 3 among them), and r18rel, the same configuration with
 `--release`, ended SIGNOFF PASS (30 checks, the record check among them;
 its DRC leaves out the kit's extra rules, as the command does for a
-release of over 10,000 cells, which r18s ran). The final revision is signed off: l07s, `signoff run` in full on signoff/mosaicker_lm.toml on l07's views, ended SIGNOFF PASS (30 checks passed, DRC 3 of 3, frozen and goals among them). Release 1.0 is
+release of over 10,000 cells, which r18s ran). The final revision is signed off: l07s, `signoff run` in full on signoff/mosaicker_lm.toml on l07's views, ended SIGNOFF PASS (30 checks passed, DRC 3 of 3, frozen and goals among them), and l07rel, with `--release`, ended SIGNOFF PASS (31 checks, the record check among them). Release 1.0 is
 not declared: the base's utilization script fails (below), and no single
 `make signoff` from a clean clone has run on these commits.
 
@@ -76,7 +76,7 @@ What stays open:
   inside it.
 - Release 1.0 is not declared: the base's utilization script fails, and
   the clean-clone run above has not been made. `signoff run --release`
-  passes on the base (r18rel); on the final revision it was started after l07s and had not ended when this was written.
+  passes on the base (r18rel) and on the final revision (l07rel).
 - Weakness: should an ECO round's locked legalization fail, the fallback
   moves every cell (seen in a trial on r15's database, where 9 upsized
   flip-flops found no room); it did not happen in r16 to r18 or l04 to l07.
@@ -101,7 +101,7 @@ What stays open:
 Sign-off as run (run record of r18 and l07, sections Sign-off and Release
 runs): r18s and l07s ran side by side with `--record`, wrote
 runs/signoff.csv, and ended SIGNOFF PASS; r18rel (`--release` on the
-base) ended SIGNOFF PASS with its record check comparing 16 of 16 figures.
+base) and l07rel (`--release` on the final revision) ended SIGNOFF PASS, their record checks comparing the figures that r18s and l07s had written.
 The project's scripts pass on both builds except the base's utilization.
 
 RTL freeze is declared (specification, section RTL freeze), so an RTL
