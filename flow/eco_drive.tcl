@@ -25,8 +25,9 @@
 # counts as slow; DRIVE_BUFFER: the buffer; DRIVE_MAX: at most this many
 # buffers a repair.
 
-# the slow stages on paths under the setup margin: driver pin, input pin and
-# stage delay, sequential cells and macros left out
+# the slow stages on paths under the setup margin, as a dict from each
+# stage's driver pin to its instance, stage delay, endpoint and that
+# endpoint's slack; sequential cells and macros left out
 proc slow_stages {} {
     # The paths' pins are taken by name first: a property query between
     # them let the timer free the other paths (signal 11 in Path::vertex).

@@ -36,8 +36,9 @@ puts [format "die                  %8.2f x %.2f um, %.1f um2, aspect %.2f" [expr
     [expr {double([$die dx]) * [$die dy] / $units / $units}] [expr {double([$die dx]) / [$die dy]}]]
 puts [format "sram area            %12.1f um2" $macro_area]
 
-# the core height is rounded up to whole rows, so the figure may only fall
-# below the target, by less than a row's share
+# while the core height is sized from the target (CORE_HEIGHT empty) it is
+# rounded up to whole rows, so the figure may only fall below the target,
+# by less than a row's share
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_share [expr {$utilization * double([$core dx]) * $row_height / $units / $units / ($core_area - $macro_area)}]
 # CHECK_RANGE "LOW HIGH" holds the figure to a range instead, for the final
@@ -48,6 +49,18 @@ if {[info exists ::env(CHECK_RANGE)]} {
         puts [format "PASS utilization %.2f%%, range %s%% to %s%%" $utilization $low $high]
     } else {
         puts [format "FAIL utilization %.2f%%, range %s%% to %s%%" $utilization $low $high]
+        exit 1
+    }
+} elseif {$::env(CORE_HEIGHT) ne ""} {
+    # the outline is frozen (CORE_HEIGHT, locked die area), so a netlist
+    # change after the freeze moves the figure; it is then held to the
+    # target within UTILIZATION_TOLERANCE points, as the floorplan check
+    # holds it
+    set tolerance $::env(UTILIZATION_TOLERANCE)
+    if {abs($utilization - $target) <= $tolerance} {
+        puts [format "PASS utilization %.2f%%, target %s%% within %s points in the frozen outline" $utilization $target $tolerance]
+    } else {
+        puts [format "FAIL utilization %.2f%%, target %s%% within %s points in the frozen outline" $utilization $target $tolerance]
         exit 1
     }
 } elseif {$utilization <= $target + 0.01 && $utilization >= $target - $row_share - 0.01} {
