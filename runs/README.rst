@@ -315,6 +315,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off drc passes (l07s, 3 of 3); l07rel (--release) passes
      - 1,159,605
+   * - r19, r19rel (SIGNOFF PASS, release 1.0)
+     - 159324c
+     - make -j2 signoff SIGNOFF_ARGS=--release from a clean clone, synthesis to views and sign-off (4 h 48 min for both revisions); every database and view equals r18's
+     - +0.079 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.031 at the fast corner
+     - 0
+     - sign-off drc passes (3 of 3, without the kit's extra rules, which r18s ran on the same GDS)
+     - 1,141,118
+   * - l08, l08rel (SIGNOFF PASS, release 1.0)
+     - 159324c
+     - the final revision in the same make run, beside the base from its grid stage; every database and view equals l07's
+     - +0.085 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.031 at the fast corner
+     - 0
+     - sign-off drc passes (3 of 3, without the kit's extra rules, which l07s ran on the same GDS)
+     - 1,159,605
 
 The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
