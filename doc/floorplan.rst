@@ -21,7 +21,12 @@ the netlist, so that later netlists, the final revision's included, are
 built in the same outline. Utilization is defined as the standard-cell area
 over the core area less the SRAM area, with the cell area taken after scan
 flops have been swapped in and tie cells split to one per load, and before
-any buffering by the placement repairs.
+any buffering by the placement repairs. In the frozen outline the base's
+netlist fills 51.44% (run r19), after the fusion lane change of r12; the
+utilization script and the floorplan check hold a frozen outline's figure
+to the target within 1.0 point (UTILIZATION_TOLERANCE), and the sizing
+step's window of one row below the target applies only while CORE_HEIGHT
+is unset.
 
 .. list-table::
    :header-rows: 1
