@@ -334,5 +334,5 @@ at the stage reached (ideal clocks through r04).
      - sign-off drc passes (3 of 3, without the kit's extra rules, which l07s ran on the same GDS)
      - 1,159,605
 
-The testbench and mutant results are in b01. Runs named l01 and on are the final revision's. From r05 on, slack is
+The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

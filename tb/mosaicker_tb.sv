@@ -15,6 +15,8 @@ module mosaicker_tb;
     localparam logic [11:0] STEP_ADDRESS        = 12'h03C;
     localparam logic [11:0] MIN_POINTS_ADDRESS  = 12'h040;
     localparam logic [11:0] RANGE_ADDRESS       = 12'h044;
+    localparam logic [11:0] GATED_ADDRESS       = 12'h04C;
+    localparam logic [11:0] SKIPPED_ADDRESS     = 12'h050;
     localparam logic [11:0] POINT_COUNT_ADDRESS = 12'h054;
     localparam logic [11:0] LAST_ADDRESS        = 12'h054;
 
@@ -1729,6 +1731,63 @@ module mosaicker_tb;
         check_register(STATUS_ADDRESS, status & ~32'h100, 32'h0000_01FF, "after writing 1 to bit 8");
     endtask
 
+    // tag table
+
+    logic [13:0] expected_tag [4];
+    logic [3:0]  expected_valid;
+
+    // a frame of one point, whose exchange must replace the lowest stale
+    // slot and leave the other tags as they were
+    task automatic check_next_exchange(logic [5:0] x0, logic [5:0] y0);
+        int          slot;
+        int          headers_before;
+        logic [63:0] header;
+
+        slot = -1;
+        for (int s = 3; s >= 0; s--)
+            if (!expected_valid[s] || expected_tag[s] != wanted_tag(x0, y0, s))
+                slot = s;
+        headers_before = headers_seen;
+        send_random_frame(1, x0, y0);
+        wait_frames_complete();
+
+        if (slot < 0) begin
+            if (headers_seen != headers_before)
+                fail($sformatf("header %h with every slot holding its wanted tile", last_header));
+            return;
+        end
+        header = {29'd0, expected_valid[slot], 2'(slot), 2'd0, expected_valid[slot] ? expected_tag[slot] : 14'd0,
+                  2'd0, wanted_tag(x0, y0, slot)};
+        if (headers_seen != headers_before + 1)
+            fail($sformatf("%0d headers in a frame that had to exchange slot %0d", headers_seen - headers_before,
+                           slot));
+        else if (last_header != header)
+            fail($sformatf("header %h for slot %0d, expected %h", last_header, slot, header));
+        expected_valid[slot] = 1'b1;
+        expected_tag[slot] = wanted_tag(x0, y0, slot);
+        for (int s = 0; s < 4; s++)
+            check_register(TAG0_ADDRESS + 12'(4 * s), {15'd0, expected_valid[s], 2'd0, expected_tag[s]},
+                           32'hFFFF_FFFF, $sformatf("after the exchange of slot %0d", slot));
+    endtask
+
+    // tile indices 31 and 32 differ in every bit, so a tag bit that takes
+    // another slot's tile shows in a TAG register or in the next header
+    task automatic run_tag_table();
+        set_watchdog(200000);
+        clean_start();
+        phase = "tag table";
+        expected_valid = 4'd0;
+        foreach (expected_tag[s])
+            expected_tag[s] = 14'd0;
+        bring_up(6'd31, 6'd31);
+        repeat (5)
+            check_next_exchange(6'd31, 6'd31);
+        write_register(TARGET_ADDRESS, {18'd0, 2'd0, 6'd32, 2'd0, 6'd32});
+        repeat (4)
+            check_next_exchange(6'd32, 6'd32);
+        $display("tag table: %0d exchanges checked at %0d cycles", headers_seen, cycle);
+    endtask
+
     // tile protocol run
 
     task automatic run_tile_protocol_after_case();
@@ -1822,6 +1881,92 @@ module mosaicker_tb;
         write_register(MIN_POINTS_ADDRESS, 32'h20);
         write_register(STEP_ADDRESS, 32'h0001_0000);
         check_frame_schedule(200, x0, y0, "a frame with STEP_LIMIT 1.0");
+    endtask
+
+    // offset writes around the frame start
+
+    // -1,024 cells moves the point off the map, and less than half of
+    // 1/32 cell leaves it on its cell
+    function automatic logic [31:0] sweep_offset(int axis, int index);
+        if (axis == 2)
+            return 32'(index + 1) << 16;
+        return (index / 3) % 2 == 0 ? 32'hFC00_0000 + 32'(index) : 32'(index);
+    endfunction
+
+    task automatic check_offset_use(logic [31:0] offset [3], string what);
+        bit off_map;
+        off_map = offset[0][31] || offset[1][31];
+        check_register(SKIPPED_ADDRESS, {31'd0, off_map}, 32'hFFFF_FFFF, what);
+        if (off_map)
+            check_register(GATED_ADDRESS, 32'h1, 32'hFFFF_FFFF, what);
+    endtask
+
+    // each write of one OFFSET register lands a cycle later against the
+    // frame start than the one before; it must be taken at that frame start
+    // or the next, and the frame must use the offset that it took
+    task automatic run_offset_at_frame_start();
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [31:0] offset [3];
+        logic [63:0] record;
+        int          axis;
+        int          same_frame;
+        int          next_frame;
+        bit          taken;
+
+        phase = "offset writes at the frame start";
+        set_watchdog(200000);
+        read_register(TARGET_ADDRESS, value);
+        record = {16'h1000, 16'h0000, value[13:8], 5'd20, 5'd0, value[5:0], 5'd20, 5'd0};
+        write_register(MIN_POINTS_ADDRESS, 32'd2047);
+        foreach (offset[i]) begin
+            offset[i] = 32'h0;
+            write_register(OFFSET_X_ADDRESS + 12'(4 * i), offset[i]);
+        end
+        send_record(record, 1'b1, taken);
+        wait_frames_complete();
+        check_offset_use(offset, "on the map");
+
+        same_frame = 0;
+        next_frame = 0;
+        for (int delay = 0; delay < 24; delay++) begin
+            axis = delay % 3;
+            value = sweep_offset(axis, delay);
+            fork
+                write_register(OFFSET_X_ADDRESS + 12'(4 * axis), value);
+                begin
+                    repeat (delay) @(posedge clk);
+                    send_record(record, 1'b1, taken);
+                end
+            join
+            wait_frames_complete();
+            read_register(OFFSET_X_ADDRESS + 12'(4 * axis), data);
+            if (data == value) begin
+                same_frame++;
+                offset[axis] = value;
+                check_offset_use(offset, $sformatf("record %0d cycles after the write", delay));
+            end else if (data == offset[axis]) begin
+                next_frame++;
+                check_offset_use(offset, $sformatf("record %0d cycles after the write, offset pending", delay));
+                send_record(record, 1'b1, taken);
+                wait_frames_complete();
+                read_register(OFFSET_X_ADDRESS + 12'(4 * axis), data);
+                if (data != value)
+                    fail($sformatf("OFFSET axis %0d reads 0x%08h one frame after a write of 0x%08h left pending (delay %0d)",
+                                   axis, data, value, delay));
+                offset[axis] = data;
+                check_offset_use(offset, $sformatf("frame after the pending write (delay %0d)", delay));
+            end else begin
+                fail($sformatf("OFFSET axis %0d reads 0x%08h after a write of 0x%08h, before it 0x%08h", axis, data,
+                               value, offset[axis]));
+                offset[axis] = data;
+            end
+        end
+        write_register(MIN_POINTS_ADDRESS, 32'h20);
+        $display("offset writes: %0d taken at the frame start that followed, %0d at the next", same_frame,
+                 next_frame);
+        if (same_frame == 0 || next_frame == 0)
+            fail("the record delays did not cross the frame start");
     endtask
 
     // run selection
@@ -1920,8 +2065,14 @@ module mosaicker_tb;
                 if (longest_frame > FRAME_BUDGET)
                     fail($sformatf("frame period %0d cycles exceeds %0d", longest_frame, FRAME_BUDGET));
             end
-            "frames":        run_frame_schedule();
-            "axi":           run_axi_after_case();
+            "frames": begin
+                run_frame_schedule();
+                run_offset_at_frame_start();
+            end
+            "axi": begin
+                run_axi_after_case();
+                run_tag_table();
+            end
             "tile_protocol": run_tile_protocol_after_case();
             default: ;
         endcase
