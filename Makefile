@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: lm-utilization lm-utilization-fault lm-four-state lm-sram-activity
-.PHONY: openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
+.PHONY: check-spares check-spares-fault lm-check-spares lm-check-spares-fault spare-list openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault sram-activity sram-activity-fault check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault lm-signoff-intake lm-source signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
@@ -76,10 +76,11 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb
 endif
 
 # global placement, repair and detailed placement
-PLACE_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE PLACE_DENSITY GPL_ROUTABILITY LANE_ANCHOR_WIDTH LANE_ANCHOR_PITCH SETUP_MARGIN ELECTRICAL_MARGIN FLOW_MAX_TRANSITION ROUTING_LAYERS LAYER_ADJUSTMENTS \
+PLACE_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE PLACE_DENSITY GPL_ROUTABILITY LANE_ANCHOR_WIDTH LANE_ANCHOR_PITCH PORT_ANCHOR_WIDTH PORT_ANCHOR_DEPTH PORT_REGISTER_PITCH MACRO_HALO \
+    FB_PATTERN MAP_PATTERN MAX_FANOUT SETUP_MARGIN ELECTRICAL_MARGIN FLOW_MAX_TRANSITION ROUTING_LAYERS LAYER_ADJUSTMENTS \
     SCAN_CHAINS SCAN_COLUMN CLOCK_GATE_SPAN CLOCK_GATE_MIN
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl,$(PLACE_SETTINGS))
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/ports.tcl flow/spares.tcl $(SPARE_LIST),$(PLACE_SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/place.tcl,$(@D)/place.log)
@@ -196,6 +197,10 @@ eco3: $(BUILD)/eco3/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# the spare-cell list, from the base's grid stage
+spare-list: $(BUILD)/pdn/$(DESIGN).odb
+	$(OPENROAD) scripts/spare_list.tcl
+
 # checks
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -208,6 +213,20 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	    cat $(BUILD)/fault/check.log; echo "the floorplan check passed a broken floorplan"; exit 1; \
 	fi
 	grep '^FAIL' $(BUILD)/fault/check.log
+
+# spare cells against their list, and the groups' reach over the band;
+# the fault run removes a group, which the check must reject
+SPARE_STAGE ?= final
+SPARE_DB = $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
+check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
+	CHECK_DB=$(SPARE_DB) SPARE_DUMP=$(BUILD)/$(SPARE_STAGE)/spares.txt $(OPENROAD) scripts/check_spares.tcl
+
+check-spares-fault: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
+	CHECK_DB=$(SPARE_DB) FAULT_DB=$(BUILD)/fault/spares.odb SPARE_FAULT=remove SPARE_FAULT_GROUP=g05 $(OPENROAD) scripts/break_spares.tcl
+	if CHECK_DB=$(BUILD)/fault/spares.odb $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/fault/spares.log 2>&1; then \
+	    cat $(BUILD)/fault/spares.log; echo "the spare check passed a layout without group g05"; exit 1; \
+	fi
+	grep '^FAIL 39 groups, every band point within' $(BUILD)/fault/spares.log
 
 SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv, for the record check
@@ -301,9 +320,9 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 # on each build, each run whatever the others gave. With make -j2 the final
 # revision's stages run beside the base's once the base's grid is built.
 SIGNOFF_SCRIPTS := utilization utilization-fault clock-report clock-report-fault \
-    four-state four-state-fault scan-shift scan-shift-fault sram-activity sram-activity-fault
+    four-state four-state-fault scan-shift scan-shift-fault sram-activity sram-activity-fault check-spares check-spares-fault
 LM_SIGNOFF_SCRIPTS := lm-utilization lm-utilization-fault lm-clock-report lm-clock-report-fault \
-    lm-four-state lm-scan-shift lm-scan-shift-fault lm-sram-activity
+    lm-four-state lm-scan-shift lm-scan-shift-fault lm-sram-activity lm-check-spares lm-check-spares-fault
 LM_SIGNOFF_JOBS ?= 7
 signoff: views lm-views
 	status=0; \
@@ -318,9 +337,10 @@ signoff: views lm-views
 
 # what CI runs, in this order
 CI_STEPS := model-test signoff-intake lm-signoff-intake four-state four-state-fault sram-activity sram-activity-fault place signoff-early \
-    check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault
+    check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault check-spares check-spares-fault \
+    lm-place lm-check-spares lm-check-spares-fault
 ci:
-	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
+	for step in $(CI_STEPS); do $(MAKE) --no-print-directory SPARE_STAGE=place $$step; done
 
 clean:
 	rm -rf $(BUILD)
@@ -382,6 +402,27 @@ lm-four-state: lm-source
 
 lm-sram-activity: lm-source
 	DESIGN_JSON=eco/design_lm.json scripts/sram_activity.sh $(LM_BUILD)/sram-activity
+
+# the final revision's spares are the base's, cell for cell: master, place
+# and orientation; the fault run moves one of its groups
+lm-check-spares: check-spares lm-source
+	$(LM_MAKE) check-spares
+	if ! diff $(BUILD)/$(SPARE_STAGE)/spares.txt $(LM_BUILD)/$(SPARE_STAGE)/spares.txt; then \
+	    echo "FAIL the final revision's spares differ from the base's"; exit 1; \
+	fi
+	echo "PASS the final revision's $$(wc -l < $(LM_BUILD)/$(SPARE_STAGE)/spares.txt) spares equal the base's"
+
+lm-check-spares-fault: check-spares lm-source
+	@mkdir -p $(LM_BUILD)/fault
+	CHECK_DB=$(LM_BUILD)/$(SPARE_STAGE)/$(DESIGN).odb FAULT_DB=$(LM_BUILD)/fault/spares.odb SPARE_FAULT=move SPARE_FAULT_GROUP=g21 \
+	    $(OPENROAD) scripts/break_spares.tcl
+	CHECK_DB=$(LM_BUILD)/fault/spares.odb SPARE_DUMP=$(LM_BUILD)/fault/spares.txt $(OPENROAD) scripts/check_spares.tcl \
+	    > $(LM_BUILD)/fault/spares.log 2>&1 || true
+	test -s $(LM_BUILD)/fault/spares.txt
+	if diff $(BUILD)/$(SPARE_STAGE)/spares.txt $(LM_BUILD)/fault/spares.txt > $(LM_BUILD)/fault/spares.diff; then \
+	    echo "the spare comparison passed a final revision with group g21 moved"; exit 1; \
+	fi
+	grep -c spare_g21_ $(LM_BUILD)/fault/spares.diff
 
 # the final revision's floorplan is the base's: outline, rows, tracks, grid,
 # pins, macros and blockages; it must reject the base floorplan before its grid

@@ -172,6 +172,105 @@ global placement, before any repair, so no netlist of the flow holds them.
 Lane 0's registers then lie at a median x of 824 um and lane 1's at 2,295
 um (run r14a; see the run record of r14).
 
+Port control registers
+----------------------
+
+At release 1.0 the placer spread the tile port's control logic along the
+band, and the final revision's worst path then ran from tile_in_valid
+through the acceptance count to tile_in_ready_reg, with two weak cells on
+184 and 190 um of wire (run l07). The registers that only the ports'
+valid, ready and last pins reach first, or that drive them last, are
+therefore fixed during global placement in a grid at the mouth of their
+pins. These are the handshake registers, the acceptance and output counts
+and the last-word flags: 28 for the tile port, 5 for the point input and 1
+for the guidance port. The grid is 300 um wide along the edge
+(PORT_ANCHOR_WIDTH), with a register every 20 um (PORT_REGISTER_PITCH) in
+every other row from 20 um inside the band (PORT_ANCHOR_DEPTH). The logic
+between pin and register is then placed between them, and the registers
+are free again for repair and legalization.
+
+Two stronger forms were tried first (run r20). An extra load on every
+port register's output, as the lanes have, left the tile port's
+registers up to 739 um from their pins. Fixing the data registers as
+well, 450 in all, left the base's global placement short of its
+routability target and 4.3 ns short of setup after repair.
+scripts/port_distances.tcl reports the placed distance from each pin to
+the registers it reaches first, or that drive it last.
+
+Spare cells
+-----------
+
+Forty groups of spare cells stand on a regular grid over the logic band,
+in two rows of 20, so that a late fix can be made in metal and vias alone.
+Each group is centred in its cell of the grid, 162 um wide and half the
+band's rows high, and lies in one placement row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count in a group
+     - use
+   * - sg13g2_inv_2
+     - 2
+     - inversion, and AND or OR with a NAND or NOR
+   * - sg13g2_buf_2
+     - 2
+     - buffering and delay
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - two-input gates
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - AND-OR-invert and OR-AND-invert
+   * - sg13g2_xor2_1
+     - 1
+     - comparison and parity
+   * - sg13g2_mux2_1
+     - 1
+     - selection
+   * - sg13g2_sdfrbpq_1
+     - 1, in every other group
+     - a register, already on a scan chain and the clock tree
+   * - sg13g2_tielo
+     - 3
+     - ties the inputs, at most eight each
+   * - sg13g2_tiehi
+     - 1, beside the flop
+     - ties the flop's reset inactive
+
+A group is 35.52 um long, or 54.24 um with its flop. The 40 groups take
+6,785.9 um2 (20 x 134.27 and 20 x 205.03 um2), which counts in the
+utilization figure.
+
+The groups' centres lie 162 um apart along the band and 253.26 um apart
+across it, so no band point is farther than 150.3 um from a group's
+centre: the band's 504.52 um of rows cannot be split exactly in four on
+the 3.78 um row grid, and the farthest points are on the band's west and
+east ends midway between the rows. The check allows 150.5 um. Two rows of
+19 groups would leave points 152.6 um away and three rows of 13 (39
+groups) 150.8 um, so 40 is the fewest on a regular grid. The channels
+between the SRAM pairs are outside the band: the placer is kept out of
+them, and their points lie up to 336.8 um from a group.
+
+The cells are placed after global placement from the committed list
+flow/spare_cells.txt (make spare-list writes it from the base's grid
+stage), by flow/spares.tcl in both revisions, so the final revision carries
+the same cells in the same places. Their instance and net names start with
+spare_ and their group (spare_g00 to spare_g39). The combinational cells
+and the ties are fixed and dont_touch, their outputs are open, and each
+input is tied low to a tie cell of its group. The flops are fixed but free
+of dont_touch, which the clock tree builder refuses on a sink (ODB-0370).
+Each is clocked from clk and so is an ordinary sink of the tree, takes
+scan_en, and is stitched into a chain like every other flop, with its
+output net named spare_gNN_sdfrbpq_0_q. Its data input is tied low and its
+reset high.
+
+A metal-only change disconnects the chosen cells' inputs from their tie
+nets, joins them and the open output to the nets of the fix in metal and
+vias, and routes the touched nets incrementally. A spare flop takes its new
+data on D, and its clock, scan enable and chain position stay as built.
+
 Power grid
 ----------
 

@@ -164,6 +164,17 @@ revision, whose DAMPING resets to 0, so that it behaves as the base until
 software enables the damping. In the base revision their addresses answer
 with SLVERR.
 
+Spare cells
+-----------
+
+Both revisions carry the same 40 groups of spare cells over the logic
+band, for changes made in metal and vias alone. Their places, masters and
+names are listed in flow/spare_cells.txt, and every spare instance and net
+starts with spare_. The combinational spares have open outputs and tied
+inputs. The 20 spare flops are on clk, on scan_en and on the scan chains,
+so the chain lengths in the scan description include them. The spares add
+no port and no timing arc to the views.
+
 Views
 -----
 

@@ -81,6 +81,12 @@ GPL_ROUTABILITY ?= 1
 # lane anchors of global placement (flow/place.tcl)
 LANE_ANCHOR_WIDTH ?= 400
 LANE_ANCHOR_PITCH ?= 10
+# port registers fixed during global placement: a grid this wide along the
+# pins' edge, from this far inside the band, a register every
+# PORT_REGISTER_PITCH along the edge and every other row
+PORT_ANCHOR_WIDTH ?= 300
+PORT_ANCHOR_DEPTH ?= 20
+PORT_REGISTER_PITCH ?= 20
 SETUP_MARGIN ?= 0.05
 # slew and capacitance margin (%) of electrical repair ahead of routing,
 # for the routed wires that the scaled estimate still misses
@@ -100,6 +106,16 @@ WIRE_ESTIMATE_SCALE ?= slow 1.3 fast 1.0
 # stack mid-band after the fusion lane change (run r12), and the antenna
 # repair's reroute then stopped on the congestion
 LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.1
+# spare-cell groups for metal-only changes, placed after global placement
+# from a committed list (make spare-list writes it from the base's grid)
+SPARE_LIST ?= flow/spare_cells.txt
+SPARE_ROWS ?= 2
+SPARE_COLUMNS ?= 20
+# Largest distance from a point of the logic band to a group's centre:
+# 150 um, and half a micron for the row grid, on which the two rows of
+# groups cannot stand exactly a quarter of the band's height from its edges.
+SPARE_DISTANCE_MAX ?= 150.5
+SPARE_DISTANCE_STEP ?= 2
 CLOCK_GATE_SPAN ?= 400
 CLOCK_GATE_MIN ?= 32
 SCAN_COLUMN ?= 20

@@ -124,11 +124,13 @@ set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set placed [expr {100.0 * $cell_area / $free_area}]
 set target $::env(CORE_UTILIZATION)
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
-if {$property eq "NULL"} {
-    judge 0 "the database records the cell area the core was sized for"
+set spares [odb::dbDoubleProperty_find $block spare_cell_area]
+if {$property eq "NULL" || $spares eq "NULL"} {
+    judge 0 "the database records the cell area the core was sized for and the spare cells' area"
 } else {
-    set sized [expr {100.0 * [$property getValue] / $free_area}]
-    set row_share [expr {100.0 * [$property getValue] / ($free_area - $core_width * 3.78) - $sized}]
+    set sized_area [expr {[$property getValue] + [$spares getValue]}]
+    set sized [expr {100.0 * $sized_area / $free_area}]
+    set row_share [expr {100.0 * $sized_area / ($free_area - $core_width * 3.78) - $sized}]
     if {$::env(CORE_HEIGHT) eq ""} {
         judge [expr {$sized <= $target && $sized >= $target - $row_share - 0.01}] \
             [format "utilization at the floorplan %.2f%%, target %s%% (one row is %.2f points)" $sized $target $row_share]

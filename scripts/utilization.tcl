@@ -1,5 +1,6 @@
 # utilization as the specification defines it: standard-cell area of the
-# synthesized netlist with scan flops, over the core area less the srams
+# synthesized netlist with scan flops, and of the spare cells, over the core
+# area less the srams
 set database $::env(BUILD)/final/$::env(DESIGN).odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
@@ -18,6 +19,13 @@ if {$property eq "NULL"} {
     exit 1
 }
 set cell_area [$property getValue]
+set spares [odb::dbDoubleProperty_find $block spare_cell_area]
+if {$spares eq "NULL"} {
+    puts "FAIL the database holds no spare cell area"
+    exit 1
+}
+set spare_area [$spares getValue]
+set cell_area [expr {$cell_area + $spare_area}]
 set macro_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,7 +38,7 @@ set die [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-puts [format "cell area            %12.1f um2" $cell_area]
+puts [format "cell area            %12.1f um2, spare cells %.1f um2 of it" $cell_area $spare_area]
 puts [format "core                 %8.2f x %.2f um, %.1f um2" [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}] $core_area]
 puts [format "die                  %8.2f x %.2f um, %.1f um2, aspect %.2f" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] \
     [expr {double([$die dx]) * [$die dy] / $units / $units}] [expr {double([$die dx]) / [$die dy]}]]
