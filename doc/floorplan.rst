@@ -172,28 +172,25 @@ global placement, before any repair, so no netlist of the flow holds them.
 Lane 0's registers then lie at a median x of 824 um and lane 1's at 2,295
 um (run r14a; see the run record of r14).
 
-Port control registers
-----------------------
+Port registers
+--------------
 
-At release 1.0 the placer spread the tile port's control logic along the
-band, and the final revision's worst path then ran from tile_in_valid
-through the acceptance count to tile_in_ready_reg, with two weak cells on
-184 and 190 um of wire (run l07). The registers that only the ports'
-valid, ready and last pins reach first, or that drive them last, are
-therefore fixed during global placement in a grid at the mouth of their
-pins. These are the handshake registers, the acceptance and output counts
-and the last-word flags: 28 for the tile port, 5 for the point input and 1
-for the guidance port. The grid is 300 um wide along the edge
-(PORT_ANCHOR_WIDTH), with a register every 20 um (PORT_REGISTER_PITCH) in
-every other row from 20 um inside the band (PORT_ANCHOR_DEPTH). The logic
-between pin and register is then placed between them, and the registers
-are free again for repair and legalization.
-
-Two stronger forms were tried first (run r20). An extra load on every
-port register's output, as the lanes have, left the tile port's
-registers up to 739 um from their pins. Fixing the data registers as
-well, 450 in all, left the base's global placement short of its
-routability target and 4.3 ns short of setup after repair.
+The port interface logic is placed by the global placer alone, as at
+release 1.0. At that release the final revision's worst path ran from
+tile_in_valid through the tile engine's acceptance count to
+tile_in_ready_reg, with two weak cells on 184 and 190 um of wire (run
+l07), and the fourth ECO round buffered them. Three ways of holding the
+port registers at their pins were tried in run r20, and each left one
+revision's placement far worse than without them (run record of r20).
+An extra load on each register's output, as the lanes have, did not hold
+the tile port's registers, and the base then missed setup by 1.5 ns after
+repair. Fixing all 450 registers that the tile, point and guidance ports
+reach first or that drive them last, in a grid at the mouth of their pins
+during global placement, left the base's global placement short of its
+routability target and 4.3 ns short of setup after repair. Fixing only the
+34 handshake and count registers served the base (-0.215 ns after
+placement, against -0.412 ns without) but left the final revision 5.0 ns
+short. The tile port path is therefore left to the ECO rounds, and
 scripts/port_distances.tcl reports the placed distance from each pin to
 the registers it reaches first, or that drive it last.
 

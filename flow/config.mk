@@ -81,12 +81,6 @@ GPL_ROUTABILITY ?= 1
 # lane anchors of global placement (flow/place.tcl)
 LANE_ANCHOR_WIDTH ?= 400
 LANE_ANCHOR_PITCH ?= 10
-# port registers fixed during global placement: a grid this wide along the
-# pins' edge, from this far inside the band, a register every
-# PORT_REGISTER_PITCH along the edge and every other row
-PORT_ANCHOR_WIDTH ?= 300
-PORT_ANCHOR_DEPTH ?= 20
-PORT_REGISTER_PITCH ?= 20
 SETUP_MARGIN ?= 0.05
 # slew and capacitance margin (%) of electrical repair ahead of routing,
 # for the routed wires that the scaled estimate still misses

@@ -66,91 +66,6 @@ while 1 {
     incr lanes
 }
 
-# Port control registers. The final revision's worst path at release 1.0
-# ran from tile_in_valid to tile_in_ready_reg through the acceptance count,
-# with two weak cells on 184 and 190 um of wire (run l07), because the
-# placer had spread the tile port's control logic along the band. The
-# registers that only the ports' valid, ready and last pins reach first, or
-# that drive them last (handshakes and counts), are fixed during global
-# placement in a grid at the mouth of their pins, so that their logic is
-# placed between pin and register, and are free again for repair and
-# legalization. An extra load on each register's output, as the lanes
-# have, did not hold them (trial r20a), and fixing the data registers too
-# left global placement short of its routability target in the base and
-# 4.3 ns short of setup after repair (trial r20b).
-source flow/ports.tcl
-set core [$block getCoreArea]
-set fb_bottom [$core yMax]
-foreach inst [find_macros $::env(FB_PATTERN)] {
-    set fb_bottom [expr {min($fb_bottom, [[$inst getBBox] yMin])}]
-}
-set map_top [$core yMin]
-foreach inst $banks {
-    set map_top [expr {max($map_top, [[$inst getBBox] yMax])}]
-}
-set row_orientation [dict create]
-foreach row [$block getRows] {
-    dict set row_orientation [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set register_pitch [dbu $::env(PORT_REGISTER_PITCH)]
-set depth [dbu [expr {$::env(MACRO_HALO) + $::env(PORT_ANCHOR_DEPTH)}]]
-set port_registers {}
-foreach {group pattern} {tile tile_* point pt_* guidance gd_*} {
-    set keyed {}
-    set pins {}
-    dict for {name members} [port_registers $pattern {first last}] {
-        if {[string match *g_fusion_lane* $name]} continue
-        if {[llength [lsearch -all -glob [lmap bterm [lrange $members 1 end] {$bterm getName}] {*\[*}]]} continue
-        set sum_x 0
-        set sum_y 0
-        foreach bterm [lrange $members 1 end] {
-            lassign [$bterm getFirstPinLocation] found x y
-            incr sum_x $x
-            incr sum_y $y
-            lappend pins [list $x $y]
-        }
-        set count [expr {[llength $members] - 1}]
-        lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lindex $members 0]]
-    }
-
-    # along the edge: x for the channels, y for the west edge; rows of
-    # registers every other placement row
-    lassign [lindex $pins 0] x y
-    if {$y >= [$core yMax]} {
-        lassign [list 0 $register_pitch [expr {-2 * $row_height}] [expr {$fb_bottom - $depth - $row_height}]] along along_pitch inward_pitch edge_line
-    } elseif {$y <= [$core yMin]} {
-        lassign [list 0 $register_pitch [expr {2 * $row_height}] [expr {$map_top + $depth}]] along along_pitch inward_pitch edge_line
-    } elseif {$x <= [$core xMin]} {
-        lassign [list 1 [expr {2 * $row_height}] $register_pitch [expr {[$core xMin] + [dbu $::env(PORT_ANCHOR_DEPTH)]}]] along along_pitch inward_pitch edge_line
-    } else {
-        fail "the $group port's pins are on no edge that the port grid serves"
-    }
-    set columns [expr {int([dbu $::env(PORT_ANCHOR_WIDTH)] / $along_pitch)}]
-    set centre [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin $along}]] / [llength $pins]}]
-    set first [expr {$centre - $columns * $along_pitch / 2}]
-    set index 0
-    foreach member [lsort -integer -index $along $keyed] {
-        set register [lindex $member 2]
-        set offset [expr {$first + ($index % $columns) * $along_pitch}]
-        set inward [expr {$edge_line + ($index / $columns) * $inward_pitch}]
-        if {$along} {
-            lassign [list $inward $offset] x y
-        } else {
-            lassign [list $offset $inward] x y
-        }
-        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-        $register setOrient [dict get $row_orientation $y]
-        $register setLocation $x $y
-        $register setPlacementStatus FIRM
-        lappend port_registers $register
-        incr index
-    }
-    puts [format "%s port: %d registers fixed around %.1f um along the edge" $group $index [microns $centre]]
-}
-
 # global placement
 if {$::env(GPL_ROUTABILITY)} {
     global_placement -density $::env(PLACE_DENSITY) -routability_driven
@@ -160,9 +75,6 @@ if {$::env(GPL_ROUTABILITY)} {
 elapsed "global placement"
 foreach anchor $anchors {
     odb::dbInst_destroy $anchor
-}
-foreach register $port_registers {
-    $register setPlacementStatus PLACED
 }
 source flow/spares.tcl
 
