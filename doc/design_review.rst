@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through later. A third review worked
-through cases of the final revision's damping (rows R3-1 to R3-9). Each row gives the failing
+through cases of the final revision's damping (rows R3-1 to R3-9), and a
+fourth the spare-cell change (rows SC1 to SC5). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A run named in the last column is a run of the top-level
 testbench unless it names a flow stage or sign-off.
@@ -258,3 +259,59 @@ testbench unless it names a flow stage or sign-off.
      - synthesis of the final revision: 1,569 more logic cells than the
        base (excluding buffers), 25,942 um2, and 1,773 more synthesis
        buffers
+   * - SC1
+     - high
+     - Spares placed in the base's floorplan database would never reach
+       the final revision, whose frozen floorplan keeps only macros and
+       special nets, and no frozen check compares a standard cell.
+     - Both revisions insert the spares with flow/spares.tcl after global
+       placement, from the one list flow/spare_cells.txt, and a check
+       compares every spare (master, place, orientation) between the two
+       builds.
+     - make lm-check-spares on both placed databases (r20 and l09: 640 of
+       640 the same), and lm-check-spares-fault, which moves group g21 and
+       must fail the comparison
+   * - SC2
+     - high
+     - A spare flop with every input tied would stop the placement step's
+       clock lookup at a tie cell, fail the every-scan-flop-on-a-chain
+       check off the chains, capture its data while shifting with its
+       enable tied, and need a ninth sink on a full leaf when clocked
+       later.
+     - Clock on clk before the tree is built, free of dont_touch
+       (ODB-0370), scan enable on scan_en, stitched like every other flop
+       with its output net prefixed, data input tied low and reset tied
+       high.
+     - check-floorplan (every scan flop on a chain) and the spare check on
+       both builds; the scan shift run on each layout netlist
+   * - SC3
+     - medium
+     - The placement step moves every tie cell beside its first load and
+       would stop on a fixed spare tie, and one tie per group would drive
+       about 27 inputs against the fanout limit of 8, which repair splits
+       with buffers outside the prefix.
+     - At most eight inputs per tie cell (three tie-low cells a group),
+       the ties carry the prefix, are dont_touch and count in the spare
+       area, and the tie-moving step skips them.
+     - the spare check (each tie drives one to eight inputs of its own
+       group, no other cell on a spare net) and the electrical check of
+       sign-off
+   * - SC4
+     - medium
+     - 45 groups with a flop each and ties at fanout 8 would come to about
+       10,000 um2 and put the base at the 52.00% edge of its window.
+     - 6,785.9 um2 computed before building (a flop in every other group,
+       one buffer size, AND and OR from NAND or NOR and an inverter), and
+       the fewest groups on a regular grid that reach every band point
+       within about 150 um.
+     - utilization script on both builds
+   * - SC5
+     - medium
+     - A kept spare module in the synthesized netlist would need an RTL or
+       synthesis change, its buffers would fall to the netlist step's
+       buffer removal, and the placer would scatter the rest.
+     - Spares made at layout with tied inputs, which need no sign-off
+       entry; structure, equivalence, RTL match, gate-level simulation and
+       crossings run on the first routed base with spares, before closure.
+     - signoff run --only structure,equiv,rtl,gatesim,crossings on r20's
+       routed database (run record of r20)

@@ -54,7 +54,9 @@ FB_PATTERN ?= u_frame_buffer.u_sram_*.u_macro
 MAP_PATTERN ?= u_map_store.u_bank_*.u_macro
 NORTH_GAP_MIN ?= 60
 SOUTH_GAP_MIN ?= 80
-PLACED_UTILIZATION_MAX ?= 60
+# every cell after placement repair, spares included: 59.91% at release
+# 1.0 and 60.31% with the spare cells (run r20)
+PLACED_UTILIZATION_MAX ?= 61
 PIN_LAYERS_VERTICAL ?= Metal2 Metal4
 PIN_LAYERS_HORIZONTAL ?= Metal3
 PIN_SPACING_TRACKS ?= 2

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 apply_parasitics
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set group $::env(REHEARSAL_GROUP)
 set first [$block findInst spare_${group}_inv_0]
@@ -81,7 +81,7 @@ puts "$rerouted nets unrouted, 2 new nets"
 global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -verbose
 detailed_route -output_drc $::env(REHEARSAL_DIR)/drc.rpt -verbose 1
 check_placement
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_checks -scenes slow -path_delay max -through [$middle getName] -fields {fanout cap slew}
 
 write_db $::env(REHEARSAL_DIR)/$design.odb

@@ -1,0 +1,141 @@
+Runs r20 and l09: spare cells and the port register trials
+==========================================================
+
+Run r20 (base) and run l09 (final revision) are the first builds with the
+40 spare-cell groups (floorplan, section Spare cells), made in this
+checkout from synthesis on the commits from bbfaacf to afc48c6. Before
+them, three ways of holding the port registers at their pins were tried
+at placement (trials r20a to r20c below). None was kept, so the flow of
+afc48c6 places both revisions as release 1.0 did, with the spares placed
+after global placement.
+
+Spare cells
+-----------
+
+flow/spare_cells.txt holds 640 cells in 40 groups: 20 groups of 15 cells
+(35.52 um, 134.27 um2) and 20 with a flop and its tie-high (54.24 um,
+205.03 um2), 6,785.9 um2 in all. On the placed databases of r20 and l09
+the spare check gave::
+
+    PASS 640 spare cells listed in flow/spare_cells.txt
+    PASS every listed spare of its master, place and orientation, fixed (0 faults )
+    PASS no spare outside the list (0 )
+    PASS spare connections, 140 ties and 20 flops (0 faults )
+    PASS 40 groups, every band point within 150.3 um of a group (at most 150.5 um; farthest 4.8 457.4 um)
+    channel 1578.6 3.8 to 1671.0 195.1 um, outside the band: farthest point 336.8 um from a group
+    channel 1578.6 719.6 to 1671.0 911.0 um, outside the band: farthest point 336.8 um from a group
+
+With group g05 removed from a copy (make check-spares-fault) it failed as
+it should::
+
+    FAIL every listed spare of its master, place and orientation, fixed (15 faults {spare_g05_tielo_0 missing} ...)
+    FAIL 39 groups, every band point within 204.8 um of a group (at most 150.5 um; farthest 895.9 205.1 um)
+
+The distance on other regular grids, computed the same way from the band
+(x 4.80 to 3,244.80 um, y 205.12 to 709.64 um) with rows on the 3.78 um
+row grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows x columns
+     - groups
+     - farthest band point (um)
+   * - 2 x 19
+     - 38
+     - 152.62
+   * - 3 x 13
+     - 39
+     - 150.83
+   * - 2 x 20
+     - 40
+     - 150.26
+   * - 2 x 21
+     - 42
+     - 148.22
+   * - 3 x 14
+     - 42
+     - 143.58
+
+Two build faults were found on the way. global_connect skips dont_touch
+cells (ODB-0383), so the first placement stopped at the supply check with
+1,240 open supply pins, and flow/spares.tcl now joins the spares' supply
+pins itself. A dont_touch cell cannot be connected (ODB-0369), so the
+script sets dont_touch only after the ties are wired.
+
+Port register trials
+--------------------
+
+The final revision's worst path at release 1.0 ran from tile_in_valid to
+tile_in_ready_reg (run l07). Each trial changed only flow/place.tcl and
+ran the whole placement stage on both revisions, THREADS 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - held at the pins
+     - base after placement repair
+     - final revision after placement repair
+   * - none (r20, flow of afc48c6)
+     - nothing
+     - +0.046 ns in repair, -0.412 ns after legalization, overflow 8
+     - (l09, below)
+   * - r20a
+     - every port register's output net gets a fixed buffer load, as the
+       lanes have
+     - -1.489 ns (from -7.036)
+     - -0.105 ns after legalization, but tile_in_ready_reg 669 um from its
+       pin (234 um at 1.0)
+   * - r20b
+     - all 450 port registers fixed in a grid during global placement
+     - -4.299 ns (from -11.569); routability not reached, weighted
+       congestion 1.867
+     - -0.254 ns after legalization
+   * - r20c
+     - the 34 handshake and count registers fixed in a grid
+     - -0.057 ns in repair, -0.215 ns after legalization, overflow 0
+     - -1.951 ns in repair (from -9.078), -5.004 ns after legalization
+
+Release 1.0's base placement ended at -0.472 ns with an overflow of 9. The
+first three rows of the final revision and the base's r20c row came from
+runs of the same netlists, so the spread between them comes from the
+placements alone. In r20c the global placer's routability loop in the
+final revision stopped after seven iterations with about 200 gcells over,
+and electrical repair then took 1,563 s against about 1,000 s in the other
+runs.
+
+The control registers came nearer to their pins in r20c's base, measured
+by scripts/port_distances.tcl (mean distance in um, x plus y, from each
+pin to the registers that it reaches first or that drive it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (r18)
+     - r20c
+   * - tile_in control, first
+     - 521.8
+     - 309.7
+   * - tile_out control, first
+     - 450.3
+     - 290.2
+   * - point control, first
+     - 485.3
+     - 331.8
+   * - guidance control, last
+     - 99.6
+     - 179.6
+
+In the grid of r20c the registers filled the slots from the west end (the
+south end on the west edge), so a small group such as the point input's
+five registers stood west of its channel. No trial was kept, since each
+harmed one revision, and the tile port path is left to the ECO rounds as
+at release 1.0.
+
+The base's placement stage of r20 is the output of the flow of afc48c6
+run at 16:14 in a scratch folder on the same grid stage (the trial
+without port registers); flow/place.tcl of afc48c6 is that script, and
+the stage's files were copied into the build, which then ran on from the
+clock tree.
