@@ -19,6 +19,32 @@ revision's is runs/layout_routed_lm.png (run l07).
 
 ## Status
 
+Release 1.1 is in progress: both revisions now carry 40 groups of spare
+cells for metal-only changes (floorplan, section Spare cells; list in
+flow/spare_cells.txt), placed by the same script from the same list, and
+both are being closed again through the whole flow (runs r20 and l09,
+record runs/r20_l09_spare_cells.rst). The figures in the table below are
+still release 1.0's. What r20 and l09 have shown so far:
+- The spare check passes on both placed databases: 640 cells in 40
+  groups, every point of the logic band within 150.3 um of a group's
+  centre, the final revision's spares equal to the base's cell for cell,
+  and each fault run fails as it should. The spare area, 6,785.9 um2,
+  puts the base at 51.83% and the final revision at 53.64%.
+- Placement as at release 1.0: -0.412 ns (base) and -0.703 ns (final
+  revision) on the placement estimate, against -0.472 and -0.703 ns in
+  r16 and l04. Three ways of holding the port registers at their pins were
+  tried and dropped (trials r20a to r20c), since each left one revision
+  far worse, so the tile port path is left to the ECO rounds as at 1.0.
+- The bench has two new tests (tag table, offset writes at the frame
+  start), which catch the final revision's tag_y survivor; the other
+  survivors cannot be reached by a test of the sign-off bench, which may
+  not reach inside the block (run record of b02).
+
+Release 1.0 stays buildable from its commit: check out 159324c (tag
+release-1.0 where the clone carries it) in a clone beside the locked
+limits and run `make -j2 signoff SIGNOFF_ARGS=--release`, as r19 and l08
+did.
+
 Release 1.0 is declared, at commit 159324c. One `make -j2 signoff
 SIGNOFF_ARGS=--release` in a clean clone of that commit, beside the locked
 limits and with an empty HOME (runs r19 and l08, record
@@ -34,8 +60,8 @@ which `signoff run` in full, the kit's extra DRC rules included, ended
 SIGNOFF PASS: r18s (base, 29 passed, DRC 3 of 3) and l07s (final
 revision, 30 passed, DRC 3 of 3). The release runs' DRC leaves out the
 kit's extra rules, as the command does for a release of over 10,000
-cells. Later commits change only records, documents and
-scripts/compare_builds.sh, which no stage or sign-off reads.
+cells. From commit 04d36ca on, the bench, the placement step and the
+checks change for release 1.1 (above).
 
 The figures below come from r18s and l07s and are the same in r19rel and
 l08rel (run record of r19 and l08). r18 and l07 were made in this
@@ -76,10 +102,6 @@ Decisions and weaknesses:
   5,846 tie cells on the scan flops' reset pins (the kit has no flop
   without a reset) count in the figure; sharing them would lower it by
   about 2.4 points, below 51%.
-- A `make signoff` without `--release` runs the kit's extra DRC rules too
-  (about 110 minutes for the longest deck), so from a clean clone it would
-  take about 6 h 15 min, against 4 h 48 min for the release run (r19/l08):
-  inside the eight-hour session, not well inside it.
 - Weakness: should an ECO round's locked legalization fail, the fallback
   moves every cell (seen in a trial on r15's database, where 9 upsized
   flip-flops found no room); it did not happen in r16 to r18 or l04 to l07.
@@ -154,8 +176,8 @@ sign-off and is required.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the four-state reset run and the SRAM activity run, each with its failing demonstration, the flow through placement, early sign-off of the placed database, and the floorplan and scan chain check with its broken-floorplan demonstration |
-| `make signoff` | both revisions from a clean checkout to GDS and hand-off views (`make -j2 signoff` builds the final revision beside the base once the base's grid exists), then `signoff run` in full on signoff/mosaicker.toml and signoff/mosaicker_lm.toml side by side, and the project's own scripts on each build (utilization, clock report with the worst paths between clk and axi_clk, four-state, scan shift, SRAM activity), each with its failing demonstration |
+| `make ci` | the test command: the model's self-check, sign-off of lock, design, bench, coverage and mutants, the four-state reset run and the SRAM activity run, each with its failing demonstration, the flow through placement, early sign-off of the placed database, the floorplan and scan chain check with its broken-floorplan demonstration, and the spare checks on both revisions' placed databases with their failing demonstrations |
+| `make signoff` | both revisions from a clean checkout to GDS and hand-off views (`make -j2 signoff` builds the final revision beside the base once the base's grid exists), then `signoff run` in full on signoff/mosaicker.toml and signoff/mosaicker_lm.toml side by side, and the project's own scripts on each build (utilization, clock report with the worst paths between clk and axi_clk, four-state, scan shift, SRAM activity, spare check and the comparison of the two revisions' spares), each with its failing demonstration |
 | `make signoff SIGNOFF_ARGS=--release` | the same with `signoff run --release` (record check against runs/signoff.csv; DRC without the kit's extra rules): the release run of r19 and l08 |
 | `scripts/compare_builds.sh A B` | compares two build folders file by file (stage databases, netlists, SPEF without its date, GDS by strmcmp, views) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to runs/signoff.csv for the record check (commit the file) |
@@ -163,6 +185,9 @@ sign-off and is required.
 | `make lm-source` | the final revision's sources in `build/mosaicker_lm/src/`: the tracked files with the patches in eco/ applied |
 | `make lm-place`, `lm-cts` and the other stages | the final revision's flow into `build/mosaicker_lm/`, starting from the base's pdn stage, with the final revision's own global-route adjustments (LM_LAYER_ADJUSTMENTS) and a fourth ECO round (`lm-eco4`, flow/eco_drive.tcl), which its finishing stage reads |
 | `make lm-check-frozen` | the final revision's floorplan against the base's, with its failing demonstration in `lm-check-frozen-fault` |
+| `make check-spares` | the spare cells of the base's final database (SPARE_STAGE=place for the placed one) against flow/spare_cells.txt, their connections and their reach over the band, with its failing demonstration in `check-spares-fault` (a group removed) |
+| `make lm-check-spares` | the same on the final revision's build, and its spares compared cell for cell with the base's, with its failing demonstration in `lm-check-spares-fault` (a group moved) |
+| `make spare-list` | rewrites flow/spare_cells.txt from the base's grid stage (scripts/spare_list.tcl) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
 
@@ -189,7 +214,7 @@ count.
 | tests/cases/ | generated stimulus and expected outputs, one folder per run |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts and their settings |
-| scripts/ | the floorplan and scan chain check, the utilization and clock scripts, the four-state, scan shift and SRAM activity simulations, the layout picture, the comparison of two builds |
+| scripts/ | the floorplan and scan chain check, the spare check and its list generator, the utilization and clock scripts, the port distance report, the four-state, scan shift and SRAM activity simulations, the layout picture, the comparison of two builds, the metal-only rehearsal |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, verification plan, design review |
 | runs/ | the table of runs and the records of the runs that decided something |
