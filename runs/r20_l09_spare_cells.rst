@@ -139,3 +139,56 @@ run at 16:14 in a scratch folder on the same grid stage (the trial
 without port registers); flow/place.tcl of afc48c6 is that script, and
 the stage's files were copied into the build, which then ran on from the
 clock tree.
+
+Sign-off of the first routed base with spares
+---------------------------------------------
+
+Before closure, the sign-off command ran on r20's routed database (stage
+route) from a scratch copy of signoff/mosaicker.toml whose files.odb names
+that stage, ``signoff run build/scratch-configs/mosaicker_route.toml --only
+structure,equiv,rtl,gatesim,crossings -j 4`` with its own --out, on commit
+e561ed9. The spares needed no entry in the configuration::
+
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  crossings    6 of 6 items passed, 84 s
+    PASS  rtl          7 of 7 items passed, 347 s
+            note: not a full proof: 2 of 20197 compare points rest on 20000 random cycles (u_registration.g_product[0].partial_high[23], u_registration.g_product[2].partial_high[23])
+    PASS  gatesim      24 of 24 items passed, 373 s
+    SIGNOFF PARTIAL mosaicker_route (not signed off): 5 passed
+
+The rtl note is the one that release 1.0's runs carried as well.
+
+A metal-only change on the spares
+---------------------------------
+
+scripts/spare_rehearsal.tcl ran on a scratch copy of r20's routed
+database (build/rehearsal/start.odb), with REHEARSAL_GROUP g07 and
+REHEARSAL_SLACK 2.0. It put group g07's two inverters in series into the
+data input of the nearest register with 2 ns of setup slack, whose net
+has no other load, by wiring alone: the inverters' inputs came off their
+tie net, the register's old net drives the first inverter, and two new
+nets (spare_g07_eco_0, spare_g07_eco_1) join the second to the register.
+The function is unchanged, so the change exercises the spares without
+altering the design. Global routing in incremental mode rerouted the four
+touched nets and detailed routing ended with no violation::
+
+    target g_fusion_lane\[0\].u_fusion_lane.enter_tag\[10\]_reg/D on _024347_, 4.350 ns of setup slack, 8.0 um from the group
+    2 nets unrouted, 2 new nets
+    [INFO GRT-0009] rerouting 4 nets.
+    [INFO DRT-0199]   Number of violations = 0.
+      1    0.01    0.05    0.08    6.61 ^ spare_g07_inv_0/Y (sg13g2_inv_2)
+      1    0.00    0.03    0.04    6.66 v spare_g07_inv_1/Y (sg13g2_inv_2)
+                                    4.22   slack (MET)
+
+A scratch configuration (signoff/mosaicker.toml with files.odb on the
+changed copy and a [frozen] table whose start is the routed copy and whose
+keep is base_layers, pins and outline) gave, with ``--only frozen``::
+
+    PASS  frozen       3 of 3 items passed, 143 s
+    base_layers 0 changes, pins 0 changes, outline 0 changes
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+
+The rehearsal took 33 minutes, of which the detailed router's two sweeps
+of the whole block, for four nets, took about 12. The rehearsal database was not carried
+further. Nothing else was run on it: no timing, DRC or LVS sign-off.
