@@ -192,3 +192,51 @@ keep is base_layers, pins and outline) gave, with ``--only frozen``::
 The rehearsal took 33 minutes, of which the detailed router's two sweeps
 of the whole block, for four nets, took about 12. The rehearsal database was not carried
 further. Nothing else was run on it: no timing, DRC or LVS sign-off.
+
+Flow so far
+-----------
+
+Both revisions ran on from their placement with the flow of afc48c6 to
+e561ed9 (no stage script changed after placement), ``make -j2 views
+lm-views``, ROUTE_THREADS 8 and 7, THREADS 4. Slow corner, as each
+stage's log gives it (placement estimate before routing, extraction at
+1.12 after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r16 (base, 1.0 flow)
+     - r20 (base)
+     - l04 (final, 1.0 flow)
+     - l09 (final)
+   * - placement
+     - -0.472 ns
+     - -0.412 ns
+     - -0.703 ns
+     - -0.703 ns
+   * - clock tree
+     - -0.075 ns
+     - -0.119 ns
+     - +0.031 ns
+     - +0.026 ns
+   * - global route (on the global routes)
+     - -0.133 ns
+     - -0.243 ns
+     - -0.058 ns
+     - -0.046 ns
+   * - detailed route
+     - 5,071 s
+     - 4,222 s
+     - 4,541 s
+     - 4,591 s
+   * - routed, extracted
+     - -0.444 ns
+     - -0.701 ns
+     - -0.503 ns
+     - -0.286 ns
+   * - first ECO round: nets rerouted; after it (extracted); stage time
+     - 397; -0.304 ns; 2,370 s
+     - 466; -0.380 ns; 2,591 s
+     - 299; -0.552 ns; 2,468 s
+     - 333; not finished
