@@ -35,6 +35,15 @@ still release 1.0's. What r20 and l09 have shown so far:
   r16 and l04. Three ways of holding the port registers at their pins were
   tried and dropped (trials r20a to r20c), since each left one revision
   far worse, so the tile port path is left to the ECO rounds as at 1.0.
+- The first routed base with spares passes structure, equiv, rtl,
+  gatesim and crossings with no sign-off entry for the spares, and a
+  metal-only rehearsal on a copy of it (scripts/spare_rehearsal.tcl)
+  rerouted 4 nets with no cell added, moved or resized, the frozen check
+  (base_layers, pins, outline) passing.
+- Routed and extracted: -0.701 ns (base) and -0.286 ns (final revision);
+  after the base's first ECO round -0.380 ns. The ECO rounds, the
+  finishing stages, full sign-off with `--record` and the clean-clone
+  release run are still to come.
 - The bench has two new tests (tag table, offset writes at the frame
   start), which catch the final revision's tag_y survivor; the other
   survivors cannot be reached by a test of the sign-off bench, which may
