@@ -239,4 +239,17 @@ stage's log gives it (placement estimate before routing, extraction at
      - 397; -0.304 ns; 2,370 s
      - 466; -0.380 ns; 2,591 s
      - 299; -0.552 ns; 2,468 s
-     - 333; not finished
+     - 333; -0.151 ns; 2,729 s
+   * - second ECO round: nets rerouted; after it (extracted); stage time
+     - 
+     - 70; -0.056 ns (hold +0.030 ns at fast); 1,897 s
+     - 
+     - running when the session's work was landed
+
+The base's third round (flow/eco_sizing.tcl) and the final revision's
+second to fourth rounds were running when this record was written, so no
+finishing stage, view, layout picture or full sign-off of r20 or l09
+exists yet. In every round so far the locked legalization held, so its
+fallback, which moves every cell, did not run. The first round, which is
+not incremental, rerouted 466 and 333 nets in 2,591 and 2,729 s, about
+the same as at release 1.0 (397 and 299 nets), so it was left as it is.

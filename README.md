@@ -41,7 +41,8 @@ still release 1.0's. What r20 and l09 have shown so far:
   rerouted 4 nets with no cell added, moved or resized, the frozen check
   (base_layers, pins, outline) passing.
 - Routed and extracted: -0.701 ns (base) and -0.286 ns (final revision);
-  after the base's first ECO round -0.380 ns. The ECO rounds, the
+  after the base's first ECO round -0.380 ns, after its second -0.056
+  ns; after the final revision's first -0.151 ns. The ECO rounds, the
   finishing stages, full sign-off with `--record` and the clean-clone
   release run are still to come.
 - The bench has two new tests (tag table, offset writes at the frame
