@@ -333,6 +333,33 @@ at the stage reached (ideal clocks through r04).
      - 0
      - sign-off drc passes (3 of 3, without the kit's extra rules, which l07s ran on the same GDS)
      - 1,159,605
+   * - r20a, r20b, r20c (trials)
+     - bbfaacf and working trees on it
+     - placement only, port registers held at their pins three ways; none kept
+     - -1.489, -4.299, -0.057 (base, placement repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r20
+     - afc48c6 to e561ed9
+     - spare cells placed after global placement; second ECO round (the third was running when the work landed); early sign-off of the routed stage and a metal-only rehearsal on a copy of it
+     - -0.056 (second ECO round, extracted)
+     - 
+     - +0.030 at the fast corner (flow)
+     - 0 at placement
+     - 0 (router)
+     - 
+   * - l09
+     - afc48c6 to e561ed9
+     - the final revision with the same spares; first ECO round (the later rounds were running)
+     - -0.151 (first ECO round, extracted)
+     - 
+     - +0.029 at the fast corner (flow)
+     - 0 at placement
+     - 
+     - 
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
