@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: lm-utilization lm-utilization-fault lm-four-state lm-sram-activity
-.PHONY: check-spares check-spares-fault lm-check-spares lm-check-spares-fault spare-list openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
+.PHONY: spare-clock check-spares check-spares-fault lm-check-spares lm-check-spares-fault spare-list openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault sram-activity sram-activity-fault check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault lm-signoff-intake lm-source signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
@@ -143,9 +143,16 @@ $(eval $(call eco_round,eco2,eco3,flow/eco_sizing.tcl))
 # the slow stages that sizing cannot speed (run l06)
 $(eval $(call eco_round,eco3,eco4,flow/eco_drive.tcl,flow/eco_sizing.tcl,DRIVE_STAGE_DELAY DRIVE_BUFFER DRIVE_MAX))
 eco4: $(BUILD)/eco4/$(DESIGN).odb
+# A closing stage on the last round (LAST_ECO): each spare flop whose clock
+# pin is over CLOCK_SLEW_SLOW gets a clock buffer of its own beside it
+# (flow/eco_spare_clock.tcl; runs r20 and l09, whose spare flops' leaf nets
+# each spanned about 1,300 um).
+LAST_ECO ?= eco3
+$(eval $(call eco_round,$(LAST_ECO),spare_clock,flow/eco_spare_clock.tcl))
+spare-clock: $(BUILD)/spare_clock/$(DESIGN).odb
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
-FINAL_FROM ?= eco3
+FINAL_FROM ?= spare_clock
 $(BUILD)/final/inputs.sha256: $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(FUNC_SDC) $(RCX_RULES) flow/setup.tcl flow/finish.tcl flow/scale_spef.py flow/report.tcl,SLOW_RC_SCALE FAST_RC_SCALE ANTENNA_CELL MAX_FANOUT FINAL_FROM)
 
@@ -379,7 +386,7 @@ LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl FINAL_FROM=eco4
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl LAST_ECO=eco4
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

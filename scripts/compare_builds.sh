@@ -15,8 +15,8 @@ for design in mosaicker mosaicker_lm; do
         [ -d "$side/$design" ] || { echo "FAIL $side/$design missing"; differ=$((differ + 1)); }
     done
     [ -d "$a/$design" ] && [ -d "$b/$design" ] || continue
-    files=$( { (cd "$a/$design" && find synth floorplan place cts grt route eco eco2 eco3 eco4 final handoff -type f 2>/dev/null || true)
-               (cd "$b/$design" && find synth floorplan place cts grt route eco eco2 eco3 eco4 final handoff -type f 2>/dev/null || true); } |
+    files=$( { (cd "$a/$design" && find synth floorplan place cts grt route eco eco2 eco3 eco4 spare_clock final handoff -type f 2>/dev/null || true)
+               (cd "$b/$design" && find synth floorplan place cts grt route eco eco2 eco3 eco4 spare_clock final handoff -type f 2>/dev/null || true); } |
              grep -E '\.(odb|v|gds|spef|lib|lef|sdc|def)$' | sort -u || true)
     for file in $files; do
         left=$a/$design/$file right=$b/$design/$file
