@@ -12,6 +12,11 @@
 # Here the buffer stands against each slow flop instead, so the long leaf
 # wire ends on a buffer input and the flop's clock pin gets a short wire.
 #
+# The new cells and nets are named sclk_, not after the stage: the spare_
+# prefix belongs to the listed spare cells alone, and the spare check fails
+# on any other cell that carries it (spare_clock_hold_9 and 21 more in the
+# first run of this stage).
+#
 # The stage then mends hold as the rounds do (one delay cell in front of
 # each data pin under ECO_HOLD_MARGIN, functional and shift modes, scan_en
 # free), legalizes the new cells with every other cell locked, and routes
@@ -81,8 +86,8 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(CTS_BUFFERS) -net [get_full_name [get_nets -of_objects $pin]] \
         -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
-        -buffer_name ${to}_clock_$buffered -net_name ${to}_clock_net_$buffered
-    puts [format "  %s/CLK %.3f ns, behind %s" [$inst getName] $slew ${to}_clock_$buffered]
+        -buffer_name sclk_buffer_$buffered -net_name sclk_buffer_net_$buffered
+    puts [format "  %s/CLK %.3f ns, behind %s" [$inst getName] $slew sclk_buffer_$buffered]
     incr buffered
 }
 if {!$flops} {
@@ -111,7 +116,7 @@ foreach {name pin} $pins {
         continue
     }
     insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-        -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name ${to}_hold_$added -net_name ${to}_hold_net_$added
+        -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name sclk_hold_$added -net_name sclk_hold_net_$added
     incr added
 }
 set_case_analysis 0 [get_ports scan_en]
