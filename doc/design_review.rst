@@ -283,7 +283,10 @@ testbench unless it names a flow stage or sign-off.
        with its output net prefixed, data input tied low and reset tied
        high.
      - check-floorplan (every scan flop on a chain) and the spare check on
-       both builds; the scan shift run on each layout netlist
+       both builds; the scan shift run on each layout netlist; sign-off's
+       clocks check, which failed on five spare flops whose leaf nets
+       spanned about 1,300 um until the spare_clock stage buffered them
+       (run record of r20 and l09)
    * - SC3
      - medium
      - The placement step moves every tie cell beside its first load and

@@ -263,6 +263,17 @@ scan_en, and is stitched into a chain like every other flop, with its
 output net named spare_gNN_sdfrbpq_0_q. Its data input is tied low and its
 reset high.
 
+The spare flops are the only sinks of clk behind no clock gate, so the
+tree builder gives them a subtree of their own, whose four leaf nets each
+reach five flops along one spare row, about 1,300 um of wire. A closing
+stage on the routed database (flow/eco_spare_clock.tcl, after the last ECO
+round) puts a clock buffer against each spare flop whose clock pin is
+slower than 0.16 ns at the slow corner, and mends hold behind it; before
+it, sign-off read 210 ps at the typical corner on spare_g10_sdfrbpq_0/CLK
+against the 150 ps limit (run record of r20 and l09). The ECO rounds leave
+some spare flops PLACED rather than FIRM, at their listed places, so the
+finishing stage holds every spare to the list and fixes it again.
+
 A metal-only change disconnects the chosen cells' inputs from their tie
 nets, joins them and the open output to the nets of the fix in metal and
 vias, and routes the touched nets incrementally. A spare flop takes its new

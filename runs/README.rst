@@ -342,23 +342,23 @@ at the stage reached (ideal clocks through r04).
      - 
      - 
      - 
-   * - r20
-     - afc48c6 to e561ed9
-     - spare cells placed after global placement; second ECO round (the third was running when the work landed); early sign-off of the routed stage and a metal-only rehearsal on a copy of it
-     - -0.056 (second ECO round, extracted)
+   * - r20, r20s
+     - afc48c6 to e561ed9 (through the ECO rounds), b245d4f (finishing: spares fixed again), afa1216 (spare_clock stage)
+     - spare cells placed after global placement; three ECO rounds, the spare clock stage (12 spare flops buffered) and views; early sign-off of the routed stage and a metal-only rehearsal on a copy of it; full sign-off with --record (r20s)
+     - +0.019 (flow report)
+     - 0 (flow)
+     - +0.032 at the fast corner (flow)
+     - 0
+     - 0 (router); sign-off r20s running
      - 
+   * - l09, l09s
+     - as r20
+     - the final revision with the same spares; four ECO rounds, the spare clock stage (4 spare flops buffered) and views; full sign-off with --record (l09s)
+     - +0.094 (flow report)
+     - 0 (flow)
      - +0.030 at the fast corner (flow)
-     - 0 at placement
-     - 0 (router)
-     - 
-   * - l09
-     - afc48c6 to e561ed9
-     - the final revision with the same spares; first ECO round (the later rounds were running)
-     - -0.151 (first ECO round, extracted)
-     - 
-     - +0.029 at the fast corner (flow)
-     - 0 at placement
-     - 
+     - 0
+     - 0 (router); sign-off l09s running
      - 
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is

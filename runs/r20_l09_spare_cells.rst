@@ -193,22 +193,27 @@ The rehearsal took 33 minutes, of which the detailed router's two sweeps
 of the whole block, for four nets, took about 12. The rehearsal database was not carried
 further. Nothing else was run on it: no timing, DRC or LVS sign-off.
 
-Flow so far
------------
+Closure
+-------
 
 Both revisions ran on from their placement with the flow of afc48c6 to
 e561ed9 (no stage script changed after placement), ``make -j2 views
-lm-views``, ROUTE_THREADS 8 and 7, THREADS 4. Slow corner, as each
-stage's log gives it (placement estimate before routing, extraction at
-1.12 after):
+lm-views``, ROUTE_THREADS 8 and 7, THREADS 4. The rounds that were running
+when the earlier work landed were stopped there and run again from their
+inputs in a later session (base: the third round; final revision: from
+the first round on). The flow is deterministic at a fixed thread count, so
+a round run again from the same inputs gives the same database. Slow
+corner, as each stage's log gives it (placement estimate before routing,
+extraction at 1.12 after; "after" is the next round's first reading, on
+the extraction):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - r16 (base, 1.0 flow)
+     - r16/r18 (base, 1.0 flow)
      - r20 (base)
-     - l04 (final, 1.0 flow)
+     - l04/l07 (final, 1.0 flow)
      - l09 (final)
    * - placement
      - -0.472 ns
@@ -235,21 +240,154 @@ stage's log gives it (placement estimate before routing, extraction at
      - -0.701 ns
      - -0.503 ns
      - -0.286 ns
-   * - first ECO round: nets rerouted; after it (extracted); stage time
+   * - first ECO round: nets rerouted; after it; stage time
      - 397; -0.304 ns; 2,370 s
-     - 466; -0.380 ns; 2,591 s
+     - 466; -0.380 ns; 2,595 s
      - 299; -0.552 ns; 2,468 s
-     - 333; -0.151 ns; 2,729 s
-   * - second ECO round: nets rerouted; after it (extracted); stage time
+     - 333; -0.077 ns; 3,451 s
+   * - second round
      - 
-     - 70; -0.056 ns (hold +0.030 ns at fast); 1,897 s
+     - 70; -0.056 ns; 1,897 s
      - 
-     - running when the session's work was landed
+     - 18; -0.078 ns; 1,206 s
+   * - third round
+     - 
+     - 19; +0.019 ns; 2,107 s
+     - 
+     - 14; +0.007 ns; 1,085 s
+   * - fourth round (flow/eco_drive.tcl)
+     - 
+     - 
+     - 
+     - 5; +0.094 ns; 957 s
+   * - hold after the last round, fast corner
+     - +0.031 ns
+     - +0.029 ns
+     - +0.031 ns
+     - +0.031 ns
 
-The base's third round (flow/eco_sizing.tcl) and the final revision's
-second to fourth rounds were running when this record was written, so no
-finishing stage, view, layout picture or full sign-off of r20 or l09
-exists yet. In every round so far the locked legalization held, so its
-fallback, which moves every cell, did not run. The first round, which is
-not incremental, rerouted 466 and 333 nets in 2,591 and 2,729 s, about
-the same as at release 1.0 (397 and 299 nets), so it was left as it is.
+The earlier version of this record gave the final revision's first round
+as -0.151 ns after it and 2,729 s. Both figures were read while that round
+was still running, before its reroute and antenna passes had ended, and
+they are withdrawn: the round, run in full, ends at -0.077 ns after 3,451 s.
+
+The final revision's last path is again the tile port path of release
+1.0: the fourth round put one buffer after each of _232160_ (nor3_2,
+0.653 ns) and _232156_ (nand3_1, 0.704 ns) on the path to
+tile_in_ready_reg/D, as l07's did, and a third after _135448_ on a fusion
+lane path. The base's third round resized three cells, delayed two leaf
+groups for useful skew and put three delay cells in for hold.
+
+In every round the locked legalization held (the fallback that moves every
+cell never ran), so that weakness did not show and is left as it is. The
+first round, which is not incremental, rerouted 466 and 333 nets in 2,595
+and 3,451 s; the later, incremental rounds took 957 to 2,107 s each, most of
+it the router's sweeps of the whole block, so an incremental first round
+would save little, and it too is left as it is.
+
+Spare flops after the ECO rounds
+--------------------------------
+
+The spare check on r20's first finished database failed on two items::
+
+    FAIL every listed spare of its master, place and orientation, fixed (8 faults {spare_g04_sdfrbpq_0 is sg13g2_sdfrbpq_1 at 744.0 328.86 R0 PLACED} ...)
+    FAIL 40 groups, every band point within 154.1 um of a group (at most 150.5 um; farthest 3244.8 709.6 um)
+
+Eight of the 20 spare flops had left FIRM for PLACED in the ECO rounds
+(six in the first round, one in each of the two others), each at its
+listed place and of its listed master; the group report leaves out a cell
+that fails, so those groups' centres shifted and the distance figure rose.
+Which call in the rounds sets the status was not traced. The finishing
+stage (flow/finish.tcl, commit b245d4f) now holds every listed spare to
+flow/spare_cells.txt and sets it FIRM again, and stops on one that moved
+or changed master. It fixed 8 spares again in r20 and 2 in l09. On a copy
+of r20's third round database with spare_g07_nand2_0 moved by 0.48 um it
+stopped as it should::
+
+    Error: spare spare_g07_nand2_0 is sg13g2_nand2_1 at 1216.8 328.86 R0, listed as sg13g2_nand2_1 at 1216.32 328.86 R0
+
+Spare flop clocks
+-----------------
+
+The first full sign-off of r20 (the finished database above, with the
+spares fixed again; stopped once this was found) failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 519 s
+            fail slew/func/typ_1p20V_25C: 210.34 ps (at most 150), spare_g10_sdfrbpq_0/CLK; 5 of 5866 pins over
+            fail slew/shift/typ_1p20V_25C: 210.34 ps (at most 150), spare_g10_sdfrbpq_0/CLK; 5 of 5866 pins over
+
+Every other check that had ended by then passed: lock, design, bench,
+placement, size, antenna, coverage, structure, grid, crossings, macros,
+equiv, parasitics, electrical, slack, corners, constrained, exceptions,
+sdc, gatesim, power, routing, mutants, ir, rtl and lvs.
+
+The spare flops are the only sinks of clk behind no clock gate, so the
+tree builder gave them a subtree of their own (net clk_regs, behind
+clkbuf_regs_0_clk). Its four leaf nets each reach five flops along one
+spare row: clknet_2_0__leaf_clk_regs, from a buffer at (851, 419) um, runs
+to flops from x 96 to 1,392 um. The ECO rounds' clock split (flow/eco.tcl)
+then put the slow ones behind one buffer at their centroid in each round,
+which leaves the same long wire. The cause lies in the tree stage, but
+mending it there would rebuild both revisions from the tree on, so the
+violation is fixed by a closing ECO stage on the routed database instead
+(flow/eco_spare_clock.tcl, stage spare_clock after the last round): each
+spare flop whose clock pin is slower than CLOCK_SLEW_SLOW (0.16 ns) at the
+slow corner gets a clock buffer (CTS_BUFFERS) against it, hold is mended
+as the rounds mend it, the new cells are legalized with every other cell
+locked, and only the changed nets are routed again, incrementally.
+
+The stage's first run (commit ccb5f1a) named its cells after the stage
+(spare_clock_clock_0, spare_clock_hold_0 and so on), so they carried the
+spare_ prefix, and the spare check failed on them::
+
+    FAIL no spare outside the list (22 spare_clock_hold_919500 spare_clock_hold_819499 spare_clock_hold_719498)
+
+The stage now names them sclk_ (commit afa1216) and was run again;
+the figures below are that run's, from each revision's last round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - r20 (base, from the third round)
+     - l09 (final revision, from the fourth round)
+   * - spare flops over 0.16 ns at the slow corner, buffered
+     - 12 of 20 (0.190 to 0.412 ns; spare_g29 slowest)
+     - 4 of 20 (0.196 to 0.269 ns)
+   * - hold at the fast corner after the buffers, before mending
+     - -0.119 ns
+     - -0.021 ns
+   * - delay cells for hold
+     - 10
+     - 1
+   * - cells legalized; largest move
+     - 22; 99.8 um
+     - 5; 66.3 um
+   * - buffer to its flop, x plus y
+     - 3.8 to 99.8 um
+     - 9.1 to 66.3 um
+   * - nets routed again; router violations at the end
+     - 35; 0
+     - 7; 0
+   * - stage time (the first run: 1,265 and 1,358 s, beside a sign-off)
+     - 1,090 s
+     - 1,125 s
+   * - flow's final report: setup (slow), hold (fast)
+     - +0.019 ns, +0.032 ns
+     - +0.094 ns, +0.030 ns
+   * - cells
+     - 81,311
+     - 82,636
+
+The buffers (sg13g2_buf_16, the tree's buffer) found room only up to
+99.8 um from their flops, since the rows around a spare group are full;
+that wire is driven by the buffer, so the flop's clock pin stays sharp, but
+a smaller buffer would likely stand nearer. The leaf nets themselves still
+run about 1,300 um and now end on buffer inputs (0.19 to 0.41 ns at the
+slow corner, against the 1.0 ns transition limit). Weaknesses that stay:
+the tree stage still gives the spare flops that subtree, and the rounds'
+clock split still puts one buffer at the centroid of a leaf's slow sinks
+however far apart they lie, which left a chain of such buffers on the
+spare leaves (eco_clock_2 and eco2_clock_2 among them). Mending either
+means building both revisions again from the tree stage.
+

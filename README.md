@@ -12,39 +12,57 @@ half that rate.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed GDS of run r18 (frame-buffer SRAMs along the
-north edge, map banks mirrored along the south edge, logic band between
-them, the central channels carrying the point and tile ports); the final
-revision's is runs/layout_routed_lm.png (run l07).
+The picture is the routed GDS of run r20, with spare cells (frame-buffer
+SRAMs along the north edge, map banks mirrored along the south edge, logic
+band between them, the central channels carrying the point and tile
+ports); the final revision's is runs/layout_routed_lm.png (run l09).
+Release 1.0's pictures (r18, l07) are in its commit, 159324c.
 
 ## Status
 
 Release 1.1 is in progress: both revisions now carry 40 groups of spare
 cells for metal-only changes (floorplan, section Spare cells; list in
 flow/spare_cells.txt), placed by the same script from the same list, and
-both are being closed again through the whole flow (runs r20 and l09,
-record runs/r20_l09_spare_cells.rst). The figures in the table below are
-still release 1.0's. What r20 and l09 have shown so far:
+both have been closed again through the whole flow in this checkout (runs
+r20 and l09, record runs/r20_l09_spare_cells.rst). The target table below
+is still release 1.0's; 1.1's comes from its release run. What r20 and l09
+show:
+- Closure in the flow (slow-corner setup and fast-corner hold, the final
+  report on the extraction): base +0.019 ns and +0.032 ns after three ECO
+  rounds and the spare clock stage; final revision +0.094 ns and +0.030
+  ns after four rounds and that stage. 81,311 and 82,636 cells.
 - The spare check passes on both placed databases: 640 cells in 40
   groups, every point of the logic band within 150.3 um of a group's
   centre, the final revision's spares equal to the base's cell for cell,
   and each fault run fails as it should. The spare area, 6,785.9 um2,
-  puts the base at 51.83% and the final revision at 53.64%.
+  puts the base at 51.83% and the final revision at 53.64% (utilization
+  script on both finished builds).
+- Two faults were found on the finished databases and fixed in the flow:
+  the ECO rounds left some spare flops PLACED rather than FIRM, so the
+  finishing stage now holds every spare to its list and fixes it again;
+  and the spare flops, the only sinks of clk behind no clock gate, had a
+  subtree whose leaf nets each spanned about 1,300 um, so sign-off's
+  clocks check failed on five of them (210 ps at the typical corner
+  against 150). A closing ECO stage (flow/eco_spare_clock.tcl) now puts a
+  clock buffer beside each slow spare flop; with it the clocks check
+  passed on both revisions in sign-off runs that were stopped when a
+  naming fault of that stage was found (its cells carried the spare_
+  prefix). The tree-stage cause is left as a weakness.
 - Placement as at release 1.0: -0.412 ns (base) and -0.703 ns (final
-  revision) on the placement estimate, against -0.472 and -0.703 ns in
-  r16 and l04. Three ways of holding the port registers at their pins were
-  tried and dropped (trials r20a to r20c), since each left one revision
-  far worse, so the tile port path is left to the ECO rounds as at 1.0.
+  revision) on the placement estimate. Three ways of holding the port
+  registers at their pins were tried and dropped (trials r20a to r20c),
+  since each left one revision far worse, so the tile port path is again
+  closed by the final revision's fourth ECO round, which buffered the same
+  two stages as at 1.0. That item of the spare-cell job is not met.
 - The first routed base with spares passes structure, equiv, rtl,
   gatesim and crossings with no sign-off entry for the spares, and a
   metal-only rehearsal on a copy of it (scripts/spare_rehearsal.tcl)
   rerouted 4 nets with no cell added, moved or resized, the frozen check
   (base_layers, pins, outline) passing.
-- Routed and extracted: -0.701 ns (base) and -0.286 ns (final revision);
-  after the base's first ECO round -0.380 ns, after its second -0.056
-  ns; after the final revision's first -0.151 ns. The ECO rounds, the
-  finishing stages, full sign-off with `--record` and the clean-clone
-  release run are still to come.
+- Full sign-off with `--record` on both finished builds (r20s, l09s) was running when this was written.
+- Still to come: the clean-clone release run of 1.1 (`make -j2 signoff
+  SIGNOFF_ARGS=--release`), its comparison with these builds, and the
+  README's target table from it.
 - The bench has two new tests (tag table, offset writes at the frame
   start), which catch the final revision's tag_y survivor; the other
   survivors cannot be reached by a test of the sign-off bench, which may
@@ -191,9 +209,9 @@ sign-off and is required.
 | `make signoff SIGNOFF_ARGS=--release` | the same with `signoff run --release` (record check against runs/signoff.csv; DRC without the kit's extra rules): the release run of r19 and l08 |
 | `scripts/compare_builds.sh A B` | compares two build folders file by file (stage databases, netlists, SPEF without its date, GDS by strmcmp, views) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to runs/signoff.csv for the record check (commit the file) |
-| `make place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/`: three ECO rounds for the base, whose finishing stage reads the third (FINAL_FROM) |
+| `make place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `spare-clock`, `finish`, `gds`, `views` | the flow up to one stage into `build/mosaicker/`: three ECO rounds for the base, then the spare flops' clock buffers on the last round (stage spare_clock, flow/eco_spare_clock.tcl), which the finishing stage reads (FINAL_FROM) |
 | `make lm-source` | the final revision's sources in `build/mosaicker_lm/src/`: the tracked files with the patches in eco/ applied |
-| `make lm-place`, `lm-cts` and the other stages | the final revision's flow into `build/mosaicker_lm/`, starting from the base's pdn stage, with the final revision's own global-route adjustments (LM_LAYER_ADJUSTMENTS) and a fourth ECO round (`lm-eco4`, flow/eco_drive.tcl), which its finishing stage reads |
+| `make lm-place`, `lm-cts` and the other stages | the final revision's flow into `build/mosaicker_lm/`, starting from the base's pdn stage, with the final revision's own global-route adjustments (LM_LAYER_ADJUSTMENTS) and a fourth ECO round (`lm-eco4`, flow/eco_drive.tcl), on which its spare_clock stage runs (LAST_ECO) |
 | `make lm-check-frozen` | the final revision's floorplan against the base's, with its failing demonstration in `lm-check-frozen-fault` |
 | `make check-spares` | the spare cells of the base's final database (SPARE_STAGE=place for the placed one) against flow/spare_cells.txt, their connections and their reach over the band, with its failing demonstration in `check-spares-fault` (a group removed) |
 | `make lm-check-spares` | the same on the final revision's build, and its spares compared cell for cell with the base's, with its failing demonstration in `lm-check-spares-fault` (a group moved) |
