@@ -83,60 +83,60 @@ Port budgets against the Liberty view
 
 The table gives each port group's worst figure in each revision's
 slow-corner Liberty view (``scripts/port_figures.py``, which reads
-handoff/mosaicker_slow.lib): the base of run r18 (commit 4f2db9e) and the
-final revision of run l07 (commit 8f22983). The view counts from the clock
+handoff/mosaicker_slow.lib): the base of run r20 and the final revision of
+run l09 (commit afa1216), which carry the spare cells. The view counts from the clock
 pin, and the budgets from the mean clock arrival at the registers, so the
 figures are moved by the mean arrival that the clock report gave at the
-slow corner: 2.681 ns for clk and 2.502 ns for axi_clk in r18, 2.347 ns and
-2.313 ns in l07. The block's share is the period less the budget outside
+slow corner: 2.914 ns for clk and 2.793 ns for axi_clk in r20, 2.627 ns and
+2.521 ns in l09 (release 1.0's r18 and l07: 2.681 and 2.502 ns, 2.347 and
+2.313 ns). The block's share is the period less the budget outside
 it. An input's setup figure is the latest that its data may arrive after
 the mean clock arrival, less the share; an output's figure is its latest
 clock-to-output delay after the mean arrival. Every group of both
 revisions is within its share in the view. The view carries neither the
 clock uncertainty nor the derates of sign-off: the final revision's
-tile_in_valid, 4.134 ns against its share of 4.795 ns here, was l06's
-worst setup path before the fourth ECO round buffered it (4.341 ns in
-l05's view).
+tile_in_valid, 3.996 ns against its share of 4.795 ns here, ends on the
+path that its fourth ECO round buffers, as at release 1.0 (l07: 4.134 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock, budget outside, share
-     - base (r18), slow view: input setup or latest output, ns
-     - final revision (l07), same
+     - base (r20), slow view: input setup or latest output, ns
+     - final revision (l09), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 3.201, 4.526, 1.800
-     - setup 2.754, 3.572, 1.688
+     - setup 2.956, 4.471, 2.013
+     - setup 3.134, 3.666, 2.206
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.205
-     - 1.935
+     - 2.121
+     - 1.834
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 3.335, 4.099, 2.330, 4.156
-     - setup 2.428, 4.134, 1.261, 4.210
+     - setup 3.620, 4.294, 2.482, 4.298
+     - setup 2.485, 3.996, 1.357, 4.229
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 2.305, 2.063, 2.088, 2.314
-     - 2.393, 2.117, 2.129, 1.841
+     - 2.375, 2.129, 2.231, 2.060
+     - 2.373, 2.050, 1.991, 1.823
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.095
-     - setup 1.636
+     - setup 1.730
+     - setup 1.747
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 1.960, 1.778
-     - 2.054, 1.908
+     - 1.946, 1.742
+     - 1.968, 1.818
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
-     - setup 2.378 at most (s_axi_wvalid)
-     - setup 2.508 at most (s_axi_wvalid)
+     - setup 2.405 at most (s_axi_wvalid)
+     - setup 2.448 at most (s_axi_wvalid)
    * - s_axi_* outputs
      - axi_clk, 8.7, 8.690
-     - 1.934 at most (s_axi_rdata)
-     - 1.930 at most (s_axi_rdata)
+     - 1.881 at most (s_axi_rdata)
+     - 1.946 at most (s_axi_rdata)
 
 Power
 -----
@@ -146,10 +146,10 @@ south over the whole die, 2.2 um wide at a 75.6 um pitch. TopMetal2 is left
 to the chip, which must feed every strap from its TopMetal2 grid along the
 north and south edges or across the block. The chip's budget is 3% of static
 IR drop per rail from its pads to the cells. The block's own share, with
-every strap fed at its pin shapes, was 0.08% on VDD and 0.08% on VSS in
-the base revision's sign-off of run r18 (r18s), and 0.07% on VDD and 0.08% on VSS in the
-final revision's (l07s), so nearly the whole budget is left to the chip's
-grid.
+every strap fed at its pin shapes, was at most 0.09% on either rail in
+the base revision's sign-off of run r20 (r20s: 0.085% and 0.092%) and in
+the final revision's (l09s: 0.087% and 0.070%), so nearly the whole budget
+is left to the chip's grid.
 
 Revisions
 ---------

@@ -345,21 +345,21 @@ at the stage reached (ideal clocks through r04).
    * - r20, r20s
      - afc48c6 to e561ed9 (through the ECO rounds), b245d4f (finishing: spares fixed again), afa1216 (spare_clock stage)
      - spare cells placed after global placement; three ECO rounds, the spare clock stage (12 spare flops buffered) and views; early sign-off of the routed stage and a metal-only rehearsal on a copy of it; full sign-off with --record (r20s)
-     - +0.019 (flow report)
-     - 0 (flow)
-     - +0.032 at the fast corner (flow)
+     - +0.019 (flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.018 (shift, fast)
      - 0
-     - 0 (router); sign-off r20s running
-     - 
+     - 0 (router); sign-off r20s: SIGNOFF PASS, DRC 3 of 3 with the extra rules
+     - 1,150,300 (sign-off)
    * - l09, l09s
      - as r20
      - the final revision with the same spares; four ECO rounds, the spare clock stage (4 spare flops buffered) and views; full sign-off with --record (l09s)
-     - +0.094 (flow report)
-     - 0 (flow)
-     - +0.030 at the fast corner (flow)
+     - +0.094 (flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.024 (shift, fast)
      - 0
-     - 0 (router); sign-off l09s running
-     - 
+     - 0 (router); sign-off l09s: SIGNOFF PASS, DRC 3 of 3 with the extra rules, frozen 4 of 4
+     - 1,167,700 (sign-off)
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

@@ -391,3 +391,66 @@ however far apart they lie, which left a chain of such buffers on the
 spare leaves (eco_clock_2 and eco2_clock_2 among them). Mending either
 means building both revisions again from the tree stage.
 
+Sign-off of the closing builds
+------------------------------
+
+``signoff run signoff/mosaicker.toml -j 8 --record`` (r20s) and
+``signoff run signoff/mosaicker_lm.toml -j 7 --record`` (l09s) ran side by
+side on the finished builds of commit afa1216, the kit's extra DRC rules
+included, and wrote runs/signoff.csv. Both ended SIGNOFF PASS::
+
+    SIGNOFF PASS mosaicker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mosaicker_lm: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r20s (base)
+     - l09s (final revision)
+   * - setup, func, slow
+     - +0.019 ns, u_tile_engine.out_count[0]_reg to tile_address[22]_reg
+     - +0.094 ns, u_solver.step[4]_reg to the solver
+   * - setup, func, typical and fast
+     - +1.879, +2.871 ns
+     - +1.934, +2.944 ns
+   * - setup, shift, slow
+     - +11.490 ns
+     - +12.023 ns
+   * - hold, worst of six (shift, fast)
+     - +0.018 ns, axi_rst_n to u_reset_sync_axi
+     - +0.024 ns, axi_rst_n to u_reset_sync_axi
+   * - hold, func, fast
+     - +0.032 ns
+     - +0.030 ns
+   * - clocks
+     - 16 of 16
+     - 16 of 16
+   * - frozen (outline, pins and pin order, against the base)
+     - not applicable
+     - 4 of 4
+   * - DRC with the extra rules; its time
+     - 3 of 3; 6,094 s
+     - 3 of 3; 6,002 s
+   * - static IR drop, the two rails' items
+     - 0.085%, 0.092%
+     - 0.087%, 0.070%
+   * - power
+     - 69.2 mW
+     - 73.4 mW
+   * - cell area
+     - 1,150,300 um2
+     - 1,167,700 um2
+
+The worst hold is now in shift mode at the fast corner on the AXI reset
+synchronizer's input (+0.018 and +0.024 ns). The ECO hold step searches
+both modes at the slow and fast corners with a 0.03 ns margin, yet left
+this path under it; why the flow read it above its margin was not traced.
+At release 1.0 the worst hold was +0.031 ns at the functional fast corner.
+It passes, with less margin than at 1.0.
+
+The project's scripts on both finished builds passed, and each fault run
+failed as it should: utilization 51.83% and 53.64%; SRAM clock leads 8 of
+8 in each; four-state; scan shift 8 chains each (1,712 and 1,784 cycles);
+SRAM activity 12 runs each; the spare check and the final revision's
+comparison (640 of 640 the same, 34 differing lines with g21 moved).

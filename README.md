@@ -59,7 +59,7 @@ show:
   metal-only rehearsal on a copy of it (scripts/spare_rehearsal.tcl)
   rerouted 4 nets with no cell added, moved or resized, the frozen check
   (base_layers, pins, outline) passing.
-- Full sign-off with `--record` on both finished builds (r20s, l09s) was running when this was written.
+- Full sign-off with `--record` on both finished builds (commit afa1216, the kit's extra DRC rules included) ended SIGNOFF PASS: r20s (29 passed; setup +0.019 ns, hold +0.018 ns in shift mode at the fast corner, DRC 3 of 3) and l09s (30 passed, frozen among them; +0.094 ns, +0.024 ns, DRC 3 of 3). runs/signoff.csv holds their figures. The project's scripts pass on both builds, and each fault run fails as it should.
 - Still to come: the clean-clone release run of 1.1 (`make -j2 signoff
   SIGNOFF_ARGS=--release`), its comparison with these builds, and the
   README's target table from it.
