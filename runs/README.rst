@@ -360,6 +360,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off l09s: SIGNOFF PASS, DRC 3 of 3 with the extra rules, frozen 4 of 4
      - 1,167,700 (sign-off)
+   * - r21, r21rel (SIGNOFF PASS, release 1.1)
+     - 508197c
+     - make -j2 signoff SIGNOFF_ARGS=--release from a clean clone, synthesis to views and sign-off (5 h 29 min for both revisions); every database and view equals r20's
+     - +0.019 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.018 (shift, fast)
+     - 0
+     - sign-off drc passes (3 of 3, without the kit's extra rules, which r20s ran on the same GDS)
+     - 1,150,300 (sign-off)
+   * - l10, l10rel (SIGNOFF PASS, release 1.1)
+     - 508197c
+     - the final revision in the same make run, beside the base from its grid stage; every database and view equals l09's
+     - +0.094 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.024 (shift, fast)
+     - 0
+     - sign-off drc passes (3 of 3, without the kit's extra rules, which l09s ran on the same GDS); frozen 4 of 4
+     - 1,167,700 (sign-off)
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
