@@ -11,10 +11,9 @@ side by side, and then the project's own scripts on each build. It
 started at 05:00 and ended at 10:29 on 2026-12-26, 5 h 29 min in all, and
 make exited with status 0.
 
-Commit 508197c is the commit of r20s and l09s (their flow and checks are
-those of afa1216; the commits after it change documents, the layout
-pictures and
-runs/signoff.csv only).
+Commit 508197c is the commit that recorded r20s and l09s. Its flow and
+checks are those of afa1216, on which r20s and l09s ran; the commits after
+afa1216 change documents, the layout pictures and runs/signoff.csv only.
 
 Stage times
 -----------
