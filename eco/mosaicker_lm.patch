@@ -50,10 +50,10 @@
 +    logic         rejected;
 +    logic         rejected_at_limit;
 +    logic         registration_end;
- 
-     assign busy = (state != IDLE);
-     assign frame_begin = ~busy & half_closed[next_half];
-@@ -127,11 +140,14 @@
+     logic [31:0]  written_mask_x;
+     logic [31:0]  written_mask_y;
+     logic [31:0]  written_mask_z;
+@@ -130,11 +143,14 @@
          frame_min_points <= min_points;
          frame_target_x <= target_x;
          frame_target_y <= target_y;
@@ -68,7 +68,7 @@
  
      // frame sequence
      always_ff @(posedge clk) begin
-@@ -165,10 +181,26 @@
+@@ -168,10 +184,26 @@
                  end
                  REGISTER: begin
                      if (registration_done) begin
@@ -95,11 +95,11 @@
                  SOLVE: begin
                      if (solver_done) begin
                          passes <= passes + 4'd1;
-@@ -216,7 +248,51 @@
+@@ -219,7 +251,51 @@
          end
      end
  
--    // running offset: written axes are taken at the frame start
+-    // running offset: written bytes are taken at the frame start
 +    // damping rule
 +    logic [2:0]   damping_raised;
 +    logic [2:0]   rejected_passes;
@@ -143,12 +143,12 @@
 +        end
 +    end
 +
-+    // running offset: written axes are taken at the frame start, and a
++    // running offset: written bytes are taken at the frame start, and a
 +    // rejected pass returns it to the reference
-     always_ff @(posedge clk) begin
-         if (reset) begin
-             offset_x <= 32'd0;
-@@ -236,10 +312,16 @@
+     always_comb begin
+         for (int i = 0; i < 4; i++) begin
+             written_mask_x[8*i +: 8] = {8{offset_written[0][i]}};
+@@ -241,10 +317,16 @@
              offset_x <= next_offset_x;
              offset_y <= next_offset_y;
              offset_z <= next_offset_z;
@@ -166,7 +166,7 @@
      always_ff @(posedge clk) begin
          if (reset) begin
              status_converged <= 1'b0;
-@@ -250,14 +332,20 @@
+@@ -255,14 +337,20 @@
              gated_count <= 11'd0;
              skipped_count <= 11'd0;
              point_count <= 11'd0;
@@ -392,7 +392,7 @@
 +    // copied by every read of the low half so that the two reads give one sum
      always_ff @(posedge clk) begin
          if (reset) begin
-             offset_written <= 3'd0;
+             offset_written <= '0;
              tile_framing_error <= 1'b0;
 +            residual_sum_high <= 10'd0;
          end else begin
@@ -401,7 +401,7 @@
 +            end
              for (int axis = 0; axis < 3; axis++) begin
                  if (write && request_address == OFFSET_X + 10'(axis)) begin
-                     offset_written[axis] <= 1'b1;
+                     offset_written[axis] <= (offset_taken ? 4'd0 : offset_written[axis]) | request_strobe;
 --- a/rtl/registration.sv
 +++ b/rtl/registration.sv
 @@ -31,7 +31,12 @@

@@ -45,6 +45,12 @@ module axi_regs (
     logic        write_address_next;
     logic        write_data_next;
     logic        read_address_next;
+    logic        write_failed;
+    logic        read_failed;
+    logic        write_failed_next;
+    logic        read_failed_next;
+    logic        active;
+    logic        active_failed;
     logic [9:0]  write_address;
     logic [9:0]  read_address;
     logic        idle;
@@ -62,7 +68,7 @@ module axi_regs (
 
     // one access at a time; a write that is complete goes ahead of a read
     // accepted on the same edge
-    assign idle = ~request & ~s_axi_bvalid & ~s_axi_rvalid;
+    assign idle = ~active & ~s_axi_bvalid & ~s_axi_rvalid;
     assign start_write = idle & write_address_held & write_data_held;
     assign start_read = idle & read_address_held & ~(write_address_held & write_data_held);
 
@@ -70,8 +76,14 @@ module axi_regs (
     assign write_data_next = (write_data_held | write_fire) & ~start_write;
     assign read_address_next = (read_address_held | read_fire) & ~start_read;
 
+    // an accepted access that still waits when the core enters reset is
+    // never passed to the core and completes with slverr
+    assign write_failed_next = (write_address_next | write_data_next) & (write_failed | core_reset);
+    assign read_failed_next = read_address_next & (read_failed | core_reset);
+
     // the core answers, or its reset ends the access with slverr
-    assign finish = request & (acknowledge | core_reset);
+    assign request = active & ~active_failed;
+    assign finish = active & (acknowledge | core_reset | active_failed);
     assign performed = acknowledge & ~response_error;
 
     always_ff @(posedge axi_clk) begin
@@ -82,18 +94,31 @@ module axi_regs (
             write_address_held <= 1'b0;
             write_data_held <= 1'b0;
             read_address_held <= 1'b0;
-            request <= 1'b0;
+            write_failed <= 1'b0;
+            read_failed <= 1'b0;
+            active <= 1'b0;
+            active_failed <= 1'b0;
         end else begin
-            s_axi_awready <= allow & idle & ~start_write & ~start_read & ~write_address_next;
-            s_axi_wready <= allow & idle & ~start_write & ~start_read & ~write_data_next;
-            s_axi_arready <= allow & idle & ~start_write & ~start_read & ~read_address_next;
+            // an accepted part of either kind closes the other kind's
+            // channels until the access is answered
+            s_axi_awready <= allow & idle & ~start_write & ~start_read & ~write_address_next & ~read_address_next;
+            s_axi_wready <= allow & idle & ~start_write & ~start_read & ~write_data_next & ~read_address_next;
+            s_axi_arready <= allow & idle & ~start_write & ~start_read & ~read_address_next
+                           & ~write_address_next & ~write_data_next;
             write_address_held <= write_address_next;
             write_data_held <= write_data_next;
             read_address_held <= read_address_next;
-            if (start_write || start_read) begin
-                request <= 1'b1;
+            write_failed <= write_failed_next;
+            read_failed <= read_failed_next;
+            if (start_write) begin
+                active <= 1'b1;
+                active_failed <= write_failed | core_reset;
+            end else if (start_read) begin
+                active <= 1'b1;
+                active_failed <= read_failed | core_reset;
             end else if (finish) begin
-                request <= 1'b0;
+                active <= 1'b0;
+                active_failed <= 1'b0;
             end
         end
     end

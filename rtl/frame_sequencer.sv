@@ -19,7 +19,7 @@ module frame_sequencer (
     input  logic [31:0]       offset_write_x,
     input  logic [31:0]       offset_write_y,
     input  logic [31:0]       offset_write_z,
-    input  logic [2:0]        offset_written,
+    input  logic [2:0][3:0]   offset_written,
     output logic              offset_taken,
 
     // copies held for the frame
@@ -103,6 +103,9 @@ module frame_sequencer (
     logic [31:0]  result_x;
     logic [31:0]  result_y;
     logic [31:0]  result_z;
+    logic [31:0]  written_mask_x;
+    logic [31:0]  written_mask_y;
+    logic [31:0]  written_mask_z;
 
     assign busy = (state != IDLE);
     assign frame_begin = ~busy & half_closed[next_half];
@@ -216,22 +219,24 @@ module frame_sequencer (
         end
     end
 
-    // running offset: written axes are taken at the frame start
+    // running offset: written bytes are taken at the frame start
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            written_mask_x[8*i +: 8] = {8{offset_written[0][i]}};
+            written_mask_y[8*i +: 8] = {8{offset_written[1][i]}};
+            written_mask_z[8*i +: 8] = {8{offset_written[2][i]}};
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             offset_x <= 32'd0;
             offset_y <= 32'd0;
             offset_z <= 32'd0;
         end else if (frame_begin) begin
-            if (offset_written[0]) begin
-                offset_x <= offset_write_x;
-            end
-            if (offset_written[1]) begin
-                offset_y <= offset_write_y;
-            end
-            if (offset_written[2]) begin
-                offset_z <= offset_write_z;
-            end
+            offset_x <= (offset_write_x & written_mask_x) | (offset_x & ~written_mask_x);
+            offset_y <= (offset_write_y & written_mask_y) | (offset_y & ~written_mask_y);
+            offset_z <= (offset_write_z & written_mask_z) | (offset_z & ~written_mask_z);
         end else if (state == SOLVE && solver_done && !insufficient) begin
             offset_x <= next_offset_x;
             offset_y <= next_offset_y;

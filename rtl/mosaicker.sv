@@ -86,7 +86,7 @@ module mosaicker #(
     logic [31:0]         offset_write_x;
     logic [31:0]         offset_write_y;
     logic [31:0]         offset_write_z;
-    logic [2:0]          offset_written;
+    logic [2:0][3:0]     offset_written;
     logic                offset_taken;
 
     // frame copies and running offset

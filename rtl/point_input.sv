@@ -36,6 +36,8 @@ module point_input (
     logic [10:0]  fill_count;
     logic         fill_half_next;
     logic [1:0]   half_closed_next;
+    logic         last_accepted;
+    logic         allow;
 
     clock_gate u_clock_gate (
         .clk       (clk),
@@ -53,7 +55,7 @@ module point_input (
         .in_valid  (pt_valid),
         .in_ready  (pt_ready),
         .in_data   ({pt_last, pt_data}),
-        .allow     (enable & ~half_closed_next[fill_half_next]),
+        .allow     (allow),
         .out_valid (record_valid),
         .out_ready (record_ready),
         .out_data  (record)
@@ -68,6 +70,12 @@ module point_input (
     assign keep = (record_range >= range_min) & (record_range <= range_max) & ~fill_count[10];
 
     assign fill_half_next = fill_half ^ (take & record_last);
+
+    // the port closes on the handshake of a pt_last record whose frame
+    // leaves no free half, and while the half being filled is closed
+    assign last_accepted = pt_valid & pt_ready & pt_last;
+    assign allow = enable & ~half_closed_next[fill_half_next]
+                 & ~(last_accepted & half_closed_next[~fill_half_next]);
 
     always_comb begin
         half_closed_next = half_closed & ~half_release;

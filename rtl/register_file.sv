@@ -27,7 +27,7 @@ module register_file (
     output logic [31:0]       offset_write_x,
     output logic [31:0]       offset_write_y,
     output logic [31:0]       offset_write_z,
-    output logic [2:0]        offset_written,
+    output logic [2:0][3:0]   offset_written,
     input  logic              offset_taken,
 
     // status
@@ -93,13 +93,13 @@ module register_file (
         end
     end
 
-    // bytes not written keep the register value; an offset still pending
-    // keeps its written bytes
+    // bytes not written keep the register value; a pending offset keeps the
+    // bytes of earlier writes, and offset_written marks each written byte
     always_comb begin
         case (request_address)
-            OFFSET_X: kept_value = offset_written[0] ? offset_write_x : offset_x;
-            OFFSET_Y: kept_value = offset_written[1] ? offset_write_y : offset_y;
-            OFFSET_Z: kept_value = offset_written[2] ? offset_write_z : offset_z;
+            OFFSET_X: kept_value = offset_write_x;
+            OFFSET_Y: kept_value = offset_write_y;
+            OFFSET_Z: kept_value = offset_write_z;
             default: kept_value = read_value;
         endcase
     end
@@ -202,14 +202,14 @@ module register_file (
     // pending offsets and the sticky framing error
     always_ff @(posedge clk) begin
         if (reset) begin
-            offset_written <= 3'd0;
+            offset_written <= '0;
             tile_framing_error <= 1'b0;
         end else begin
             for (int axis = 0; axis < 3; axis++) begin
                 if (write && request_address == OFFSET_X + 10'(axis)) begin
-                    offset_written[axis] <= 1'b1;
+                    offset_written[axis] <= (offset_taken ? 4'd0 : offset_written[axis]) | request_strobe;
                 end else if (offset_taken) begin
-                    offset_written[axis] <= 1'b0;
+                    offset_written[axis] <= 4'd0;
                 end
             end
             if (framing_error) begin
