@@ -33,7 +33,9 @@ takes effect at most 6 clk cycles after its pin falls and ends at most 6
 clk cycles after its pin rises. No port accepts a transfer while the logic behind
 it is in reset: pt_ready, tile_in_ready, tile_out_valid and gd_valid are low
 while the core is in reset, and s_axi_awready, s_axi_wready and
-s_axi_arready are low while either domain is in reset.
+s_axi_arready are low while either domain is in reset. An access presented
+while a reset ends is accepted at most 9 clk cycles after the last reset pin
+to be released rises.
 
 Data ports
 ----------
@@ -98,13 +100,15 @@ Point input
 ~~~~~~~~~~~
 
 A frame is the records up to and including the one with pt_last. Records
-beyond the 1,024th of a frame, and records whose range lies outside
-RANGE.min to RANGE.max inclusive, are dropped and counted in DROPPED_COUNT;
-pt_last on a dropped record still closes the frame. pt_ready is low while
-CONTROL.enable is 0, during reset, and while both frame-buffer halves hold
-frames not yet processed. Records that arrive during reset are not
-accepted. A change of RANGE applies to records accepted after the write's
-response.
+that arrive when the frame already holds 1,024 points, and records whose
+range lies outside RANGE.min to RANGE.max inclusive, are dropped and counted
+in DROPPED_COUNT; pt_last on a dropped record still closes the frame.
+pt_ready is low while CONTROL.enable is 0, during reset, and while both
+frame-buffer halves hold frames not yet processed. Otherwise pt_ready is
+high. It rises no later than the response of the write that sets
+CONTROL.enable, and at most 2 clk cycles after the end of the frame that
+frees a half. Records that arrive during reset are not accepted. A change of
+RANGE applies to records accepted after the write's response.
 
 Guidance port
 ~~~~~~~~~~~~~
@@ -113,7 +117,8 @@ One offset word is sent per frame, in frame order. An axis that was not
 measured carries 0x8000_0000. The offsets are signed Q16.16, x and y in
 cells and z in elevation LSB (1/256 m). gd_valid stays high, with the word
 unchanged, until gd_ready is high; the word is taken exactly once. If the
-next frame's offset is ready before the word is taken, the block waits.
+next frame's offset is ready before the word is taken, the block waits,
+and gd_valid rises again 2 clk cycles after the word is taken.
 
 Tile port
 ~~~~~~~~~
@@ -154,7 +159,10 @@ accepted only after outgoing word k has been read from the map, so the
 controller must take outgoing words without waiting for its incoming words
 to be accepted. The block takes exactly 512 incoming words per exchange;
 tile_in_last on any other word, or missing on the 512th, sets
-STATUS.tile_framing_error.
+STATUS.tile_framing_error. The frame ends, and FRAME_COUNT is incremented, at
+most 3 clk cycles after the later of the handshakes of the last outgoing word
+and the 512th incoming word. The slot's tag is valid, and a framing error is
+set in STATUS, by then.
 
 The controller's tile port must be reset with rst_n. A core reset in mid
 exchange abandons it: the slot stays empty and the next exchange starts with
@@ -164,9 +172,11 @@ AXI4-Lite
 ---------
 
 The slave has 12-bit byte addresses and 32-bit data, runs on axi_clk, and
-serves one access at a time. AWPROT and ARPROT are not provided. When a
-write (address and data both presented) and a read are waiting in the same
-cycle, the write is served first. Accesses are served in the order in which
+serves one access at a time. Address bits 1:0 are ignored. AWPROT and ARPROT
+are not provided. When a write (address and data both presented) and a read
+are waiting in the same cycle, the write is served first. A write and a read
+that wait together at an idle slave can be accepted at the same edge; the
+write is served first. Accesses are served in the order in which
 they were accepted. WSTRB selects the bytes that are written. An access to
 an address outside the map returns SLVERR with read data 0, and a write to
 it changes nothing. A write to a read-only register changes nothing and
@@ -210,7 +220,7 @@ Register map
      - FRAME_COUNT
      - RO
      - 0
-     - frames completed, wrapping
+     - bits 31:0, unsigned, frames completed, wrapping
    * - 0x010
      - OFFSET_X
      - RW
@@ -250,12 +260,12 @@ Register map
      - PIVOT_FLOOR
      - RW
      - 0x0000_0010
-     - per-point pivot floor of the solver
+     - bits 31:0, unsigned, per-point pivot floor of the solver
    * - 0x03C
      - STEP_LIMIT
      - RW
      - 0x0000_0800
-     - convergence limit on each step, Q16.16
+     - bits 31:0, unsigned, convergence limit on each step, Q16.16
    * - 0x040
      - MIN_POINTS
      - RW
@@ -270,7 +280,7 @@ Register map
      - DROPPED_COUNT
      - RO
      - 0
-     - records dropped since reset, wrapping
+     - bits 31:0, unsigned, records dropped since reset, wrapping
    * - 0x04C
      - GATED_COUNT
      - RO
@@ -285,7 +295,7 @@ Register map
      - POINT_COUNT
      - RO
      - 0
-     - bits 10:0, points held by the last frame
+     - bits 10:0, points held by the frame most recently started
    * - 0x058
      - DAMPING
      - RW
@@ -313,6 +323,13 @@ Register map
      - final revision. Bits 9:0 are bits 41:32 of the sum as it was at
        the last read of RESIDUAL_SUM_LOW
 
+POINT_COUNT is loaded when a frame starts, STATUS bits 7:0 and GATED_COUNT
+when its registration ends, SKIPPED_COUNT when its fusion ends, and
+FRAME_COUNT at its end. STATUS bit 16 is high from a frame's start to its
+end. A read returns each value as it was at one clk edge between the read's
+acceptance and its response. Bits 13:0 of TAG0 to TAG3 are free while bit 16
+is 0.
+
 Unused bits read 0. Bits that a register does not hold are ignored on
 write. In the base revision the addresses 0x058 to 0x064 lie outside the
 map. The residual sum and DAMPING_STATUS are loaded at the same clk edge,
@@ -329,13 +346,16 @@ Where requests meet
    * - case
      - outcome
    * - write and read of one register waiting together
-     - the write is served first, and the read returns the new value
+     - both can be accepted at the same edge at an idle slave; the write is
+       served first, and the read returns the new value
    * - write of a configuration register during a frame
      - the frame in progress keeps the value it copied at its start; the
        next frame uses the new value. Reads return the new value at once
    * - write of OFFSET_X, Y or Z during a frame
      - the running offset is not changed until the next frame start; reads
-       return the running offset, not the written value
+       return the running offset, not the written value. At that start the
+       bytes that no write since the last frame start has selected keep
+       their running value; a write with no strobe set writes nothing
    * - write of RANGE while points arrive
      - records accepted after the write's response use the new limits;
        records accepted before it use the old ones, and one accepted while

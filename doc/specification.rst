@@ -110,8 +110,8 @@ The configuration registers used by a frame (GATE_THRESHOLD,
 OUTLIER_THRESHOLD, PIVOT_FLOOR, STEP_LIMIT, MIN_POINTS, TARGET) are copied
 when the sequencer starts the frame, so a write during a frame takes effect
 from the next frame. If an OFFSET register has been written since the last
-frame start, the running offset takes the written values (all three axes,
-the unwritten ones keeping their running value) at the next frame start.
+frame start, the running offset takes the written bytes at the next frame
+start, and every byte that no write has selected keeps its running value.
 
 Cycle budget
 ~~~~~~~~~~~~
