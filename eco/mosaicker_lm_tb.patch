@@ -24,7 +24,7 @@
      localparam logic [11:0] ID_ADDRESS          = 12'h000;
      localparam logic [11:0] CONTROL_ADDRESS     = 12'h004;
      localparam logic [11:0] STATUS_ADDRESS      = 12'h008;
-@@ -18,9 +25,13 @@
+@@ -19,9 +26,13 @@
      localparam logic [11:0] GATED_ADDRESS       = 12'h04C;
      localparam logic [11:0] SKIPPED_ADDRESS     = 12'h050;
      localparam logic [11:0] POINT_COUNT_ADDRESS = 12'h054;
@@ -40,7 +40,7 @@
      localparam logic [31:0] NOT_MEASURED  = 32'h8000_0000;
      localparam logic [1:0]  OKAY          = 2'b00;
      localparam logic [1:0]  SLVERR        = 2'b10;
-@@ -31,6 +42,7 @@
+@@ -32,6 +43,7 @@
      localparam int REGISTER_WORDS = 256;
      localparam int FRAME_BUDGET   = 14375;
      localparam int SOLVE_CYCLES   = 95;
@@ -48,7 +48,7 @@
      localparam int AXI_TIMEOUT    = 4000;
  
      // clocks, resets and ports
-@@ -189,6 +201,7 @@
+@@ -190,6 +202,7 @@
      int           tile_count;
      int           register_count;
      int           case_frames;
@@ -56,7 +56,7 @@
  
      // reporting
  
-@@ -919,6 +932,20 @@
+@@ -961,6 +974,20 @@
                  finish_run();
              end
  
@@ -77,7 +77,7 @@
          $readmemh({folder, "setup.hex"}, setup_words);
          $readmemh({folder, "points.hex"}, point_words);
          $readmemh({folder, "expected_gd.hex"}, offset_words);
-@@ -984,6 +1011,7 @@
+@@ -1026,6 +1053,7 @@
              STEP_ADDRESS:       return step_mask;
              MIN_POINTS_ADDRESS: return 32'h0000_07FF;
              RANGE_ADDRESS:      return 32'hFFFF_FFFF;
@@ -85,7 +85,7 @@
              default:            return 32'h0000_0000;
          endcase
      endfunction
-@@ -999,6 +1027,12 @@
+@@ -1041,6 +1069,12 @@
  
      task automatic compare_registers();
          logic [11:0] address;
@@ -98,7 +98,7 @@
          for (int i = 0; i < register_count; i++) begin
              address = register_words[i][43:32];
              check_register(address, register_words[i][31:0],
-@@ -1401,6 +1435,8 @@
+@@ -1539,6 +1573,8 @@
          // rst_n alone in the middle of exchanges, once at its minimum length
          x0 = 6'(next_random());
          y0 = 6'(next_random());
@@ -107,7 +107,7 @@
          bring_up(x0, y0);
          for (int frame = 0; frame < 4; frame++)
              send_random_frame(random_range(1, 24), x0, y0);
-@@ -1542,15 +1578,15 @@
+@@ -1696,15 +1732,15 @@
      endtask
  
      task automatic random_access();
@@ -126,7 +126,7 @@
          data = next_random();
          strobe = chance(50) ? 4'hF : 4'(next_random());
          if (choice <= 3) begin
-@@ -1560,6 +1596,8 @@
+@@ -1714,6 +1750,8 @@
              check_register(address, shadow[address], 32'hFFFF_FFFF, "in back-to-back accesses");
          end else if (choice == 7) begin
              address = chance(50) ? ID_ADDRESS : 12'(4 * random_range(8, 11));
@@ -135,7 +135,7 @@
              if (chance(50))
                  write_register(address, data, strobe);
              check_register(address, reset_value(address), 32'hFFFF_FFFF, "read-only in back-to-back accesses");
-@@ -1616,7 +1654,7 @@
+@@ -1811,7 +1849,7 @@
          for (int a = 0; a <= LAST_ADDRESS; a += 4)
              shadow[a] = reset_value(a[11:0]) & held_bits(a[11:0]);
          for (int i = 0; i < 48; i++) begin
@@ -144,7 +144,7 @@
              if (!configuration(address))
                  continue;
              data = next_random();
-@@ -1627,7 +1665,10 @@
+@@ -1822,7 +1860,10 @@
          end
  
          phase = "unmapped addresses";
@@ -156,7 +156,7 @@
          foreach (unmapped[i]) begin
              read_register(unmapped[i], data);
              write_register(unmapped[i], next_random());
-@@ -1667,10 +1708,19 @@
+@@ -1864,10 +1905,19 @@
              random_access();
          check_shadow();
  
@@ -176,7 +176,7 @@
          x0 = 6'(next_random());
          y0 = 6'(next_random());
          foreach (offset[i]) begin
-@@ -1821,34 +1871,121 @@
+@@ -2018,34 +2068,121 @@
  
      // edges from the pt_last handshake to the rise of gd_valid, for a frame
      // taken while the sequencer is idle and the guidance register empty
@@ -308,7 +308,7 @@
          else
              $display("frame schedule: %s: %0d cycles", detail, measured);
      endtask
-@@ -1881,6 +2018,39 @@
+@@ -2078,6 +2215,39 @@
          write_register(MIN_POINTS_ADDRESS, 32'h20);
          write_register(STEP_ADDRESS, 32'h0001_0000);
          check_frame_schedule(200, x0, y0, "a frame with STEP_LIMIT 1.0");
@@ -348,7 +348,7 @@
      endtask
  
      // offset writes around the frame start
-@@ -2058,7 +2228,7 @@
+@@ -2409,7 +2579,7 @@
              hold_back_mode = 2'd2;
          run_case(test_name, test_name == "stalls" ? 3 : 1);
          case (test_name)

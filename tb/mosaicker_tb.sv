@@ -15,6 +15,7 @@ module mosaicker_tb;
     localparam logic [11:0] STEP_ADDRESS        = 12'h03C;
     localparam logic [11:0] MIN_POINTS_ADDRESS  = 12'h040;
     localparam logic [11:0] RANGE_ADDRESS       = 12'h044;
+    localparam logic [11:0] DROPPED_ADDRESS     = 12'h048;
     localparam logic [11:0] GATED_ADDRESS       = 12'h04C;
     localparam logic [11:0] SKIPPED_ADDRESS     = 12'h050;
     localparam logic [11:0] POINT_COUNT_ADDRESS = 12'h054;
@@ -341,6 +342,8 @@ module mosaicker_tb;
     logic [3:0]  request_strobe;
     logic [11:0] request_read_address;
     int          request_w_delay;
+    int          request_order;
+    int          request_hold;
     int          request_check;
     logic [31:0] request_expected;
     logic [31:0] request_mask;
@@ -375,14 +378,18 @@ module mosaicker_tb;
     endtask
 
     // write and read may run together: the read is presented in the same
-    // cycle as the write when both are requested
+    // cycle as the write when both are requested, or with order 1 from the
+    // cycle after the write is accepted, and with order 2 the write from the
+    // cycle after the read is accepted; hold keeps each response's ready low
+    // for that many axi_clk cycles after its access is accepted
     task automatic axi_access(input bit do_write, input bit do_read,
                               input logic [11:0] write_address, input logic [31:0] write_data,
                               input logic [3:0] strobe, input logic [11:0] read_address,
                               input int w_delay, input int check, input logic [31:0] expected,
                               input logic [31:0] mask, input string what,
                               output logic [1:0] write_response, output logic [1:0] read_response,
-                              output logic [31:0] read_data, output bit abandoned);
+                              output logic [31:0] read_data, output bit abandoned,
+                              input int order = 0, input int hold = 0);
         while (axi_lock || !axi_rst_n)
             @(posedge axi_clk);
         axi_lock = 1'b1;
@@ -393,6 +400,8 @@ module mosaicker_tb;
         request_strobe = strobe;
         request_read_address = read_address;
         request_w_delay = w_delay;
+        request_order = order;
+        request_hold = hold;
         request_check = check;
         request_expected = expected;
         request_mask = mask;
@@ -435,6 +444,8 @@ module mosaicker_tb;
         int  aw_wait;
         int  w_wait;
         int  ar_wait;
+        int  b_hold;
+        int  r_hold;
         int  generation;
         int  cycles;
         bit  aw_done;
@@ -453,6 +464,8 @@ module mosaicker_tb;
             aw_wait = request_read ? 0 : valid_gap();
             w_wait = request_read ? 0 : (request_w_delay >= 0 ? request_w_delay : valid_gap());
             ar_wait = valid_gap();
+            b_hold = request_hold;
+            r_hold = request_hold;
             aw_done = !request_write;
             w_done = !request_write;
             b_done = !request_write;
@@ -475,11 +488,11 @@ module mosaicker_tb;
                     result_abandoned = 1'b1;
                     break;
                 end
-                s_axi_awvalid = !aw_done && aw_wait == 0;
-                s_axi_wvalid = !w_done && w_wait == 0;
-                s_axi_arvalid = !ar_done && ar_wait == 0;
-                s_axi_bready = !b_done && !chance(axi_ready_stall_percent);
-                s_axi_rready = !r_done && !chance(axi_ready_stall_percent);
+                s_axi_awvalid = !aw_done && aw_wait == 0 && (request_order != 2 || ar_done);
+                s_axi_wvalid = !w_done && w_wait == 0 && (request_order != 2 || ar_done);
+                s_axi_arvalid = !ar_done && ar_wait == 0 && (request_order != 1 || write_accept_time != 0);
+                s_axi_bready = !b_done && b_hold == 0 && !chance(axi_ready_stall_percent);
+                s_axi_rready = !r_done && r_hold == 0 && !chance(axi_ready_stall_percent);
 
                 @(posedge axi_clk);
                 if (axi_reset_generation != generation) begin
@@ -497,6 +510,10 @@ module mosaicker_tb;
                     result_read_data = s_axi_rdata;
                     read_response_time = $realtime;
                 end
+                if (write_accept_time != 0 && b_hold > 0)
+                    b_hold--;
+                if (read_accept_time != 0 && r_hold > 0)
+                    r_hold--;
                 if (s_axi_awvalid && s_axi_awready)
                     aw_done = 1'b1;
                 else if (aw_wait > 0)
@@ -677,6 +694,9 @@ module mosaicker_tb;
     longint      last_record_cycle;
     longint      offset_rise_cycle;
     logic        gd_valid_before;
+    int          frames_closed;
+    int          offsets_out;
+    realtime     record_accept_time;
 
     bit          gd_pending;
     logic        gd_valid_seen;
@@ -711,6 +731,8 @@ module mosaicker_tb;
                            ($realtime - core_fall_time) / period));
 
         if (!rst_n) begin
+            frames_closed = 0;
+            offsets_out = 0;
             gd_valid_change_cycle = cycle;
             gd_valid_before = 1'b0;
             gd_pending = 1'b0;
@@ -720,6 +742,17 @@ module mosaicker_tb;
             // point input
             if (pt_ready && !enable_possible)
                 fail("pt_ready high while CONTROL.enable is 0");
+
+            // a half is released only after its frame's offset word is out,
+            // so two closed frames without an offset hold both halves
+            if (pt_ready && frames_closed - offsets_out - int'(gd_valid) >= 2)
+                fail($sformatf("pt_ready high with both frame-buffer halves held: %0d frames closed, %0d offset words out",
+                               frames_closed, offsets_out + int'(gd_valid)));
+            if (pt_valid && pt_ready) begin
+                record_accept_time = $realtime;
+                frames_closed += int'(pt_last);
+            end
+            offsets_out += int'(gd_valid && gd_ready);
 
             // guidance port
             if (gd_pending && (!gd_valid || gd_data !== gd_held))
@@ -834,6 +867,7 @@ module mosaicker_tb;
     int         outstanding_writes;
     int         outstanding_reads;
     bit         response_held;
+    bit         slave_busy;
 
     always @(posedge axi_clk) begin
         if ((core_reset_effective() || axi_reset_effective()) && (s_axi_awready || s_axi_wready || s_axi_arready))
@@ -873,11 +907,16 @@ module mosaicker_tb;
                 aw_taken++;
             if (s_axi_wvalid && s_axi_wready)
                 w_taken++;
-            // no access is accepted while a response is held
+            // no access is accepted while a response is held, nor while
+            // another is served; a write and a read may be accepted together
             response_held = (s_axi_bvalid && !s_axi_bready) || (s_axi_rvalid && !s_axi_rready);
+            slave_busy = outstanding_writes + outstanding_reads > 0;
             if (aw_taken > 0 && w_taken > 0) begin
                 if (response_held)
                     fail("write accepted while a response is held");
+                else if (slave_busy)
+                    fail($sformatf("write accepted while %0d writes and %0d reads are served",
+                                   outstanding_writes, outstanding_reads));
                 aw_taken--;
                 w_taken--;
                 outstanding_writes++;
@@ -885,6 +924,9 @@ module mosaicker_tb;
             if (s_axi_arvalid && s_axi_arready) begin
                 if (response_held)
                     fail("read accepted while a response is held");
+                else if (slave_busy)
+                    fail($sformatf("read accepted while %0d writes and %0d reads are served",
+                                   outstanding_writes, outstanding_reads));
                 outstanding_reads++;
             end
 
@@ -1369,6 +1411,102 @@ module mosaicker_tb;
         end
     endtask
 
+    int rst_pair_slverr_reads;
+
+    // a write and a read in one request, rst_n falling spacing clk cycles
+    // after the first acceptance: an access accepted before the pin rose is
+    // either done before the core entered reset, and then undone by it, or
+    // answered SLVERR with read data 0
+    task automatic core_reset_with_waiting_access(logic [11:0] write_address, logic [31:0] write_value,
+                                                  logic [11:0] read_address, int order, int hold,
+                                                  int spacing);
+        logic [31:0] read_before;
+        logic [31:0] written;
+        logic [31:0] data;
+        logic [31:0] after_value;
+        logic [31:0] expected;
+        logic [1:0]  write_response;
+        logic [1:0]  read_response;
+        bit          abandoned;
+        bit          write_after;
+        bit          read_after;
+        bit          read_first;
+        realtime     write_time;
+        realtime     read_time;
+        realtime     first_accept_time;
+        string       what;
+
+        read_register(read_address, read_before);
+        written = write_value & held_bits(write_address);
+        axi_align();
+        fork
+            begin
+                // the master then presents at 6 clk cycles and the slave,
+                // idle, accepts at 7.5
+                #(period * 4);
+                axi_access(1'b1, 1'b1, write_address, write_value, 4'hF, read_address, 0, 0, 0, 0, "",
+                           write_response, read_response, data, abandoned, order, hold);
+                write_time = write_accept_time;
+                read_time = read_accept_time;
+            end
+            begin
+                #(period * (7.75 + spacing));
+                lower_core_reset();
+                #(period * 8);
+                raise_core_reset();
+            end
+        join
+        clear_core_state();
+        read_register(write_address, after_value);
+
+        first_accept_time = read_time < write_time ? read_time : write_time;
+        what = $sformatf("write of 0x%03h and read of 0x%03h, rst_n falling %.1f clk cycles after the first acceptance",
+                         write_address, read_address, (core_fall_time - first_accept_time) / period);
+        write_after = write_time > core_rise_time;
+        read_after = read_time > core_rise_time;
+        read_first = read_time < write_time;
+        if (abandoned) begin
+            fail({what, ": abandoned by rst_n alone"});
+            return;
+        end
+
+        // the write
+        if (write_after && write_response != OKAY)
+            fail($sformatf("%s: write accepted after rst_n rose answered %0d", what, write_response));
+        else if (write_response != OKAY && write_response != SLVERR)
+            fail($sformatf("%s: write answered %0d", what, write_response));
+        expected = write_after ? written : reset_value(write_address);
+        if (after_value != expected)
+            fail($sformatf("%s: register 0x%03h reads 0x%08h after rst_n, expected 0x%08h (write %s)", what,
+                           write_address, after_value, expected,
+                           write_after ? "accepted after rst_n rose" : "accepted before rst_n rose"));
+
+        // the read sees the write only if served after it
+        if (read_after) begin
+            expected = write_after && !read_first && read_address == write_address ? written
+                                                                                   : reset_value(read_address);
+            if (read_response != OKAY || data != expected)
+                fail($sformatf("%s: read accepted after rst_n rose answered %0d with 0x%08h, expected OKAY with 0x%08h",
+                               what, read_response, data, expected));
+        end else if (read_response == SLVERR) begin
+            rst_pair_slverr_reads++;
+            if (data != 0)
+                fail($sformatf("%s: SLVERR read returned 0x%08h", what, data));
+        end else if (read_response != OKAY) begin
+            fail($sformatf("%s: read answered %0d", what, read_response));
+        end else if (!read_first && write_response != OKAY) begin
+            fail($sformatf("%s: read answered OKAY behind a write answered %0d", what, write_response));
+        end else begin
+            expected = !read_first && read_address == write_address ? written : read_before;
+            if (data != expected)
+                fail($sformatf("%s: read accepted before rst_n rose answered OKAY with 0x%08h, expected SLVERR with 0 or OKAY with the value before the reset, 0x%08h",
+                               what, data, expected));
+        end
+
+        if (write_address == CONTROL_ADDRESS && after_value != 0)
+            write_register(CONTROL_ADDRESS, 32'h0);
+    endtask
+
     task automatic run_resets();
         logic [5:0]  x0;
         logic [5:0]  y0;
@@ -1444,6 +1582,22 @@ module mosaicker_tb;
                  rst_sweep_okay_before, rst_sweep_slverr, rst_sweep_after);
         if (rst_sweep_okay_before == 0 || rst_sweep_after == 0)
             fail("the rst_n sweep did not cross the access");
+
+        // rst_n while a read waits behind a write whose response is held,
+        // and while a write follows a read by one axi_clk cycle
+        phase = "rst_n with an access waiting";
+        rst_pair_slverr_reads = 0;
+        for (int spacing = -4; spacing <= 9; spacing++) begin
+            write_register(GATE_ADDRESS, 32'h0000_0505);
+            core_reset_with_waiting_access(GATE_ADDRESS, 32'h0000_0707, GATE_ADDRESS, 0, 24, spacing);
+        end
+        for (int spacing = -4; spacing <= 0; spacing++) begin
+            core_reset_with_waiting_access(GATE_ADDRESS, 32'h0000_0707, STATUS_ADDRESS, 2, 0, spacing);
+            core_reset_with_waiting_access(CONTROL_ADDRESS, 32'h0000_0001, STATUS_ADDRESS, 2, 0, spacing);
+        end
+        $display("resets: rst_n with an access waiting: %0d reads answered SLVERR", rst_pair_slverr_reads);
+        if (rst_pair_slverr_reads == 0)
+            fail("no read waited across rst_n");
 
         // test_mode bypasses the synchronizers and leaves the registers reachable
         phase = "test mode";
@@ -1574,6 +1728,47 @@ module mosaicker_tb;
         end
     endtask
 
+    // a second access presented from the cycle after the first is accepted
+    // waits until the first's response is taken, however long the master
+    // holds it
+    task automatic run_one_access_at_a_time();
+        logic [31:0] previous;
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [1:0]  write_response;
+        logic [1:0]  read_response;
+        bit          abandoned;
+        realtime     first_response_time;
+        realtime     second_accept_time;
+        string       first;
+        string       second;
+
+        phase = "one access at a time";
+        for (int order = 1; order <= 2; order++)
+            for (int hold = 0; hold <= 9; hold++) begin
+                first = order == 1 ? "write" : "read";
+                second = order == 1 ? "read" : "write";
+                previous = shadow[PIVOT_ADDRESS];
+                value = next_random();
+                axi_access(1'b1, 1'b1, PIVOT_ADDRESS, value, 4'hF, PIVOT_ADDRESS, 0, 0, 0, 0, "", write_response,
+                           read_response, data, abandoned, order, hold);
+                shadow_write(PIVOT_ADDRESS, value, 4'hF);
+                first_response_time = order == 1 ? write_response_time : read_response_time;
+                second_accept_time = order == 1 ? read_accept_time : write_accept_time;
+                if (abandoned || write_response != OKAY || read_response != OKAY)
+                    fail($sformatf("%s of PIVOT_FLOOR behind a %s: responses %0d and %0d", second, first,
+                                   write_response, read_response));
+                else if (second_accept_time < first_response_time)
+                    fail($sformatf("%s of PIVOT_FLOOR accepted %0d axi_clk cycles before the %s response was taken (held %0d cycles after its acceptance)",
+                                   second, int'((first_response_time - second_accept_time) / (2.0 * period)),
+                                   first, hold));
+                else if (data != (order == 1 ? shadow[PIVOT_ADDRESS] : previous))
+                    fail($sformatf("read of PIVOT_FLOOR %s the write returned 0x%08h, expected 0x%08h",
+                                   order == 1 ? "after" : "before", data,
+                                   order == 1 ? shadow[PIVOT_ADDRESS] : previous));
+            end
+    endtask
+
     task automatic run_axi();
         logic [31:0] patterns [5];
         logic [31:0] data;
@@ -1655,6 +1850,8 @@ module mosaicker_tb;
         end
         axi_valid_gap_percent = 0;
         axi_ready_stall_percent = 0;
+
+        run_one_access_at_a_time();
 
         phase = "back-to-back accesses";
         axi_valid_gap_percent = 40;
@@ -1969,6 +2166,160 @@ module mosaicker_tb;
             fail("the record delays did not cross the frame start");
     endtask
 
+    // byte strobes of an OFFSET write during a frame that registers over
+    // eight passes: at the next frame start the running offset takes the
+    // written bytes and keeps the others as that frame left them
+
+    function automatic logic [31:0] take_bytes(logic [31:0] written, logic [31:0] running, logic [3:0] strobe);
+        return (written & strobe_mask(strobe)) | (running & ~strobe_mask(strobe));
+    endfunction
+
+    task automatic run_offset_strobes();
+        logic [3:0]  strobes [2];
+        logic [31:0] running [3];
+        logic [31:0] during;
+        logic [31:0] expected;
+        logic [31:0] data;
+        logic [5:0]  x0;
+        logic [5:0]  y0;
+        int          first;
+        int          last;
+        bit          taken;
+
+        phase = "offset byte strobes";
+        set_watchdog(200000);
+        read_register(TARGET_ADDRESS, data);
+        x0 = data[5:0];
+        y0 = data[13:8];
+
+        // the last frame of the case fits the map
+        last = point_count - 1;
+        while (last > 0 && point_words[last][67:64] != 4'h1)
+            last--;
+        first = last;
+        while (first > 0 && point_words[first - 1][67:64] == 4'h0)
+            first--;
+
+        write_register(STEP_ADDRESS, 32'h0);
+        strobes = '{4'b0000, 4'b1100};
+        foreach (strobes[i]) begin
+            write_register(MIN_POINTS_ADDRESS, 32'd8);
+            write_register(OFFSET_Y_ADDRESS, 32'h0000_4000);
+            for (int k = first; k <= last; k++)
+                send_record(point_words[k][63:0], point_words[k][64], taken);
+            repeat (20) @(posedge clk);
+            write_register(OFFSET_Y_ADDRESS, 32'h1234_5678, strobes[i]);
+            read_register(OFFSET_Y_ADDRESS, during);
+            wait_frames_complete();
+            foreach (running[a])
+                read_register(OFFSET_X_ADDRESS + 12'(4 * a), running[a]);
+            if (((running[1] ^ during) & ~strobe_mask(strobes[i])) == 0)
+                fail($sformatf("OFFSET_Y 0x%08h after the frame, 0x%08h during it: no unwritten byte moved",
+                               running[1], during));
+
+            write_register(MIN_POINTS_ADDRESS, 32'd2047);
+            send_random_frame(30, x0, y0);
+            wait_frames_complete();
+            expected = take_bytes(32'h1234_5678, running[1], strobes[i]);
+            check_register(OFFSET_Y_ADDRESS, expected, 32'hFFFF_FFFF,
+                           $sformatf("at the frame start after a write with strobe %b (0x%08h when written)",
+                                     strobes[i], during));
+            check_register(OFFSET_X_ADDRESS, running[0], 32'hFFFF_FFFF, "unwritten at that frame start");
+            check_register(OFFSET_Z_ADDRESS, running[2], 32'hFFFF_FFFF, "unwritten at that frame start");
+        end
+        write_register(OFFSET_Y_ADDRESS, 32'h0);
+        write_register(MIN_POINTS_ADDRESS, reset_value(MIN_POINTS_ADDRESS));
+        write_register(STEP_ADDRESS, reset_value(STEP_ADDRESS));
+    endtask
+
+    // full frame buffer
+
+    function automatic logic [63:0] range_record(logic [15:0] range, logic [5:0] x0, logic [5:0] y0);
+        return {range, 16'(random_range(-600, 600)), random_coordinate(y0), random_coordinate(x0)};
+    endfunction
+
+    // frame C's first record waits at the port behind frames A and B while
+    // RANGE widens to take it in; it is judged by the limits in force when
+    // the port accepts it
+    task automatic run_full_frame_buffer();
+        logic [31:0] data;
+        logic [31:0] dropped_before;
+        logic [31:0] dropped;
+        logic [31:0] count;
+        logic [5:0]  x0;
+        logic [5:0]  y0;
+        int          frames_before;
+        int          expected_dropped;
+        bit          taken;
+        bit          kept;
+        realtime     first_accept_time;
+        realtime     range_accept_time;
+        realtime     range_response_time;
+
+        phase = "RANGE while both halves are held";
+        set_watchdog(200000);
+        read_register(TARGET_ADDRESS, data);
+        x0 = data[5:0];
+        y0 = data[13:8];
+        write_register(RANGE_ADDRESS, {16'd900, 16'd100});
+        read_register(DROPPED_ADDRESS, dropped_before);
+        frames_before = frames_sent;
+        fork
+            begin
+                for (int k = 0; k < 1024; k++)
+                    send_record(range_record(16'd500, x0, y0), k == 1023, taken);
+                for (int k = 0; k < 20; k++)
+                    send_record(range_record(16'd500, x0, y0), k == 19, taken);
+                send_record(range_record(16'd950, x0, y0), 1'b0, taken);
+                first_accept_time = record_accept_time;
+                for (int k = 0; k < 4; k++)
+                    send_record(range_record(16'd500, x0, y0), k == 3, taken);
+            end
+            begin
+                wait (frames_sent == frames_before + 2);
+                repeat (4) @(posedge clk);
+                write_register(RANGE_ADDRESS, {16'd1000, 16'd100});
+                range_accept_time = write_accept_time;
+                range_response_time = write_response_time;
+            end
+        join
+        wait_frames_complete();
+        read_register(POINT_COUNT_ADDRESS, count);
+        read_register(DROPPED_ADDRESS, dropped);
+
+        if (first_accept_time < range_accept_time) begin
+            kept = 1'b0;
+        end else if (first_accept_time > range_response_time) begin
+            kept = 1'b1;
+        end else begin
+            kept = count[10:0] == 11'd5;
+            $display("frame C's first record accepted while the RANGE write was in flight, %s", kept ? "kept" : "dropped");
+        end
+        expected_dropped = kept ? 0 : 1;
+        if (count[10:0] != (kept ? 11'd5 : 11'd4) || dropped - dropped_before != expected_dropped)
+            fail($sformatf("record of range 950 accepted %.1f clk cycles %s the RANGE write's %s: POINT_COUNT %0d, DROPPED_COUNT +%0d, expected %0d and +%0d",
+                           (first_accept_time < range_accept_time ? range_accept_time - first_accept_time
+                                                                  : first_accept_time - range_response_time) / period,
+                           first_accept_time < range_accept_time ? "before" : "after",
+                           first_accept_time < range_accept_time ? "acceptance" : "response",
+                           count[10:0], dropped - dropped_before, kept ? 5 : 4, expected_dropped));
+        write_register(RANGE_ADDRESS, reset_value(RANGE_ADDRESS));
+
+        // three short frames back to back into an empty window; the
+        // monitor holds pt_ready low while the first two hold both halves
+        clean_start();
+        phase = "three frames back to back";
+        bring_up(x0, y0);
+        for (int frame = 0; frame < 3; frame++)
+            for (int k = 0; k < 10; k++)
+                send_record(range_record(16'd500, x0, y0), k == 9, taken);
+        wait_frames_complete();
+        check_register(FRAME_COUNT_ADDRESS, 32'd3, 32'hFFFF_FFFF, "after three frames back to back");
+        check_register(POINT_COUNT_ADDRESS, 32'd10, 32'hFFFF_FFFF, "after three frames back to back");
+        if (offsets_seen != 3)
+            fail($sformatf("%0d offset words for three frames back to back", offsets_seen));
+    endtask
+
     // run selection
 
     initial begin
@@ -2066,8 +2417,10 @@ module mosaicker_tb;
                     fail($sformatf("frame period %0d cycles exceeds %0d", longest_frame, FRAME_BUDGET));
             end
             "frames": begin
+                run_offset_strobes();
                 run_frame_schedule();
                 run_offset_at_frame_start();
+                run_full_frame_buffer();
             end
             "axi": begin
                 run_axi_after_case();
