@@ -348,7 +348,7 @@
      endtask
  
      // offset writes around the frame start
-@@ -2409,7 +2579,7 @@
+@@ -2442,7 +2612,7 @@
              hold_back_mode = 2'd2;
          run_case(test_name, test_name == "stalls" ? 3 : 1);
          case (test_name)

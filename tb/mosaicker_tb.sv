@@ -2166,7 +2166,7 @@ module mosaicker_tb;
             fail("the record delays did not cross the frame start");
     endtask
 
-    // byte strobes of an OFFSET write during a frame that registers over
+    // byte strobes of OFFSET writes around a frame that registers over
     // eight passes: at the next frame start the running offset takes the
     // written bytes and keeps the others as that frame left them
 
@@ -2174,14 +2174,23 @@ module mosaicker_tb;
         return (written & strobe_mask(strobe)) | (running & ~strobe_mask(strobe));
     endfunction
 
+    // over the four rounds each byte of each axis is written during the
+    // frame once with the pattern and once with its complement, after the
+    // frame once with the complement of the value it left, and is left
+    // unwritten in the remaining round
     task automatic run_offset_strobes();
-        logic [3:0]  strobes [2];
+        logic [3:0]  strobes [4][3];
+        logic [3:0]  later_strobes [4][3];
+        logic [31:0] start [3];
+        logic [31:0] during [3];
         logic [31:0] running [3];
-        logic [31:0] during;
+        logic [31:0] moved [3];
+        logic [31:0] pattern;
         logic [31:0] expected;
         logic [31:0] data;
         logic [5:0]  x0;
         logic [5:0]  y0;
+        string       names [3];
         int          first;
         int          last;
         bit          taken;
@@ -2191,6 +2200,7 @@ module mosaicker_tb;
         read_register(TARGET_ADDRESS, data);
         x0 = data[5:0];
         y0 = data[13:8];
+        names = '{"OFFSET_X", "OFFSET_Y", "OFFSET_Z"};
 
         // the last frame of the case fits the map
         last = point_count - 1;
@@ -2200,34 +2210,57 @@ module mosaicker_tb;
         while (first > 0 && point_words[first - 1][67:64] == 4'h0)
             first--;
 
+        // strobes of x, y and z in each round
+        strobes = '{'{4'b1001, 4'b1100, 4'b0011}, '{4'b1100, 4'b0000, 4'b0110},
+                    '{4'b0110, 4'b0011, 4'b1100}, '{4'b0011, 4'b1111, 4'b1001}};
+        later_strobes = '{'{4'b0010, 4'b0001, 4'b1000}, '{4'b0001, 4'b0110, 4'b0001},
+                          '{4'b1000, 4'b1000, 4'b0010}, '{4'b0100, 4'b0000, 4'b0100}};
+
+        foreach (start[a])
+            read_register(OFFSET_X_ADDRESS + 12'(4 * a), start[a]);
+        start[1] = 32'h0000_4000;
+        moved = '{default: 32'h0};
         write_register(STEP_ADDRESS, 32'h0);
-        strobes = '{4'b0000, 4'b1100};
         foreach (strobes[i]) begin
+            pattern = i % 2 == 0 ? 32'h1234_5678 : ~32'h1234_5678;
             write_register(MIN_POINTS_ADDRESS, 32'd8);
-            write_register(OFFSET_Y_ADDRESS, 32'h0000_4000);
+            foreach (start[a])
+                write_register(OFFSET_X_ADDRESS + 12'(4 * a), start[a]);
             for (int k = first; k <= last; k++)
                 send_record(point_words[k][63:0], point_words[k][64], taken);
             repeat (20) @(posedge clk);
-            write_register(OFFSET_Y_ADDRESS, 32'h1234_5678, strobes[i]);
-            read_register(OFFSET_Y_ADDRESS, during);
+            foreach (during[a]) begin
+                write_register(OFFSET_X_ADDRESS + 12'(4 * a), pattern, strobes[i][a]);
+                read_register(OFFSET_X_ADDRESS + 12'(4 * a), during[a]);
+            end
             wait_frames_complete();
-            foreach (running[a])
+
+            // the second write lands while the sequencer is idle, so it can
+            // write the complement of the value that the next frame start sees
+            foreach (running[a]) begin
                 read_register(OFFSET_X_ADDRESS + 12'(4 * a), running[a]);
-            if (((running[1] ^ during) & ~strobe_mask(strobes[i])) == 0)
-                fail($sformatf("OFFSET_Y 0x%08h after the frame, 0x%08h during it: no unwritten byte moved",
-                               running[1], during));
+                moved[a] |= (running[a] ^ during[a]) & ~strobe_mask(strobes[i][a] | later_strobes[i][a]);
+                write_register(OFFSET_X_ADDRESS + 12'(4 * a), ~running[a], later_strobes[i][a]);
+            end
 
             write_register(MIN_POINTS_ADDRESS, 32'd2047);
             send_random_frame(30, x0, y0);
             wait_frames_complete();
-            expected = take_bytes(32'h1234_5678, running[1], strobes[i]);
-            check_register(OFFSET_Y_ADDRESS, expected, 32'hFFFF_FFFF,
-                           $sformatf("at the frame start after a write with strobe %b (0x%08h when written)",
-                                     strobes[i], during));
-            check_register(OFFSET_X_ADDRESS, running[0], 32'hFFFF_FFFF, "unwritten at that frame start");
-            check_register(OFFSET_Z_ADDRESS, running[2], 32'hFFFF_FFFF, "unwritten at that frame start");
+            foreach (running[a]) begin
+                expected = take_bytes(~running[a], take_bytes(pattern, running[a], strobes[i][a]),
+                                      later_strobes[i][a]);
+                check_register(OFFSET_X_ADDRESS + 12'(4 * a), expected, 32'hFFFF_FFFF,
+                               $sformatf("%s at the frame start after writes with strobe %b during the frame (0x%08h when written) and %b after it (0x%08h)",
+                                         names[a], strobes[i][a], during[a], later_strobes[i][a], running[a]));
+            end
         end
+        foreach (moved[a])
+            if (moved[a] == 0)
+                fail($sformatf("%s: no frame moved a byte that its writes left unselected", names[a]));
+
+        write_register(OFFSET_X_ADDRESS, start[0]);
         write_register(OFFSET_Y_ADDRESS, 32'h0);
+        write_register(OFFSET_Z_ADDRESS, start[2]);
         write_register(MIN_POINTS_ADDRESS, reset_value(MIN_POINTS_ADDRESS));
         write_register(STEP_ADDRESS, reset_value(STEP_ADDRESS));
     endtask
