@@ -212,13 +212,19 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must reject a database with a flipped bank, a shifted macro and
-# a pin on the east edge, built here from the placed one
+# a pin on the east edge, built here from the placed one, and a pending
+# utilization row whose figure the build does not give
 check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) scripts/break_floorplan.tcl
 	if CHECK_DB=$(BUILD)/fault/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/check.log 2>&1; then \
 	    cat $(BUILD)/fault/check.log; echo "the floorplan check passed a broken floorplan"; exit 1; \
 	fi
 	grep '^FAIL' $(BUILD)/fault/check.log
+	echo 'utilization   99.99% a figure that no build gives' > $(BUILD)/fault/pending
+	if PENDING_FILE=$(BUILD)/fault/pending $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/pending.log 2>&1; then \
+	    cat $(BUILD)/fault/pending.log; echo "the floorplan check took a pending row of another figure"; exit 1; \
+	fi
+	grep '^FAIL utilization at the floorplan .*99.99%' $(BUILD)/fault/pending.log
 
 # spare cells against their list, and the groups' reach over the band;
 # the fault run removes a group, which the check must reject

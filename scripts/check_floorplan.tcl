@@ -8,6 +8,8 @@ set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
 set faults 0
 
+source scripts/pending.tcl
+
 proc um {dbu} {
     return [expr {double($dbu) / $::units}]
 }
@@ -138,9 +140,13 @@ if {$property eq "NULL" || $spares eq "NULL"} {
         # the outline is frozen, so a later netlist moves the utilization
         judge [expr {abs([um [$core dy]] - $::env(CORE_HEIGHT)) < 0.001}] \
             [format "core height %.2f um, frozen at %s um" [um [$core dy]] $::env(CORE_HEIGHT)]
-        judge [expr {abs($sized - $target) <= $::env(UTILIZATION_TOLERANCE)}] \
+        set verdict [judge_pending utilization [expr {abs($sized - $target) <= $::env(UTILIZATION_TOLERANCE)}] $sized \
             [format "utilization at the floorplan %.2f%%, target %s%% within %s points in the frozen outline" \
-                 $sized $target $::env(UTILIZATION_TOLERANCE)]
+                 $sized $target $::env(UTILIZATION_TOLERANCE)]]
+        puts $verdict
+        if {[string match FAIL* $verdict]} {
+            incr faults
+        }
     }
 }
 judge [expr {$placed >= $target && $placed <= $::env(PLACED_UTILIZATION_MAX)}] \

@@ -1,6 +1,8 @@
 # utilization as the specification defines it: standard-cell area of the
 # synthesized netlist with scan flops, and of the spare cells, over the core
 # area less the srams
+source scripts/pending.tcl
+
 set database $::env(BUILD)/final/$::env(DESIGN).odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
@@ -64,11 +66,18 @@ if {[info exists ::env(CHECK_RANGE)]} {
     # change after the freeze moves the figure; it is then held to the
     # target within UTILIZATION_TOLERANCE points, as the floorplan check
     # holds it
+    # a miss listed in signoff/pending holds only at the specification's
+    # target, not at one given by CHECK_TARGET
     set tolerance $::env(UTILIZATION_TOLERANCE)
-    if {abs($utilization - $target) <= $tolerance} {
-        puts [format "PASS utilization %.2f%%, target %s%% within %s points in the frozen outline" $utilization $target $tolerance]
+    set passed [expr {abs($utilization - $target) <= $tolerance}]
+    set message [format "utilization %.2f%%, target %s%% within %s points in the frozen outline" $utilization $target $tolerance]
+    if {[info exists ::env(CHECK_TARGET)]} {
+        set verdict [expr {$passed ? "PASS $message" : "FAIL $message"}]
     } else {
-        puts [format "FAIL utilization %.2f%%, target %s%% within %s points in the frozen outline" $utilization $target $tolerance]
+        set verdict [judge_pending utilization $passed $utilization $message]
+    }
+    puts $verdict
+    if {[string match FAIL* $verdict]} {
         exit 1
     }
 } elseif {$utilization <= $target + 0.01 && $utilization >= $target - $row_share - 0.01} {
