@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: lm-utilization lm-utilization-fault lm-four-state lm-sram-activity
-.PHONY: spare-clock check-spares check-spares-fault lm-check-spares lm-check-spares-fault spare-list openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
+.PHONY: spare-clock port-clock check-spares check-spares-fault lm-check-spares lm-check-spares-fault spare-list openroad-script all synth floorplan pdn place cts grt route eco eco2 eco3 finish gds views signoff \
     utilization utilization-fault clock-report clock-report-fault four-state four-state-fault \
     scan-shift scan-shift-fault sram-activity sram-activity-fault check-floorplan check-floorplan-fault lm-check-frozen lm-check-frozen-fault lm-signoff-intake lm-source signoff-intake signoff-early model-test cases ci clean FORCE
 all: place
@@ -150,6 +150,12 @@ eco4: $(BUILD)/eco4/$(DESIGN).odb
 LAST_ECO ?= eco3
 $(eval $(call eco_round,$(LAST_ECO),spare_clock,flow/eco_spare_clock.tcl))
 spare-clock: $(BUILD)/spare_clock/$(DESIGN).odb
+# The final revision closes on one stage more (flow/eco_port_clock.tcl,
+# FINAL_FROM=port_clock): its third round's useful skew put a register of
+# the tile port 537 ps after the mean clock arrival, over sign-off's
+# 500 ps, which this stage takes back (run l11).
+$(eval $(call eco_round,spare_clock,port_clock,flow/eco_port_clock.tcl,,PORT_SKEW_TARGET))
+port-clock: $(BUILD)/port_clock/$(DESIGN).odb
 
 # hand-off views: database, DEF, netlists, SDC and SPEF, then the GDS
 FINAL_FROM ?= spare_clock
@@ -392,7 +398,7 @@ LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl LAST_ECO=eco4
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl LAST_ECO=eco4 FINAL_FROM=port_clock
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

@@ -157,6 +157,10 @@ USEFUL_SKEW_STAGES ?= 2
 USEFUL_SKEW_MAX ?= 40
 # clock sink slew at the slow corner above which an ECO splits the leaf net
 CLOCK_SLEW_SLOW ?= 0.16
+# the final revision's port_clock stage (flow/eco_port_clock.tcl) takes a
+# port register later than this after its clock's mean arrival off its
+# useful-skew buffers; sign-off allows 0.5 ns
+PORT_SKEW_TARGET ?= 0.45
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # views; sign-off takes the slow and fast corners' wires at these multiples
