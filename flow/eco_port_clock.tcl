@@ -86,8 +86,8 @@ foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_co
 }
 foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 10000 -unique_paths_to_endpoint] {
-    set start [lindex [[$path_end path] pins] 0]
-    if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} continue
+    set launch [lindex [[$path_end path] pins] 0]
+    if {[catch {get_cells -of_objects $launch} cell] || ![llength $cell]} continue
     dict set port_cells [get_full_name $cell] 1
 }
 
