@@ -83,60 +83,58 @@ Port budgets against the Liberty view
 
 The table gives each port group's worst figure in each revision's
 slow-corner Liberty view (``scripts/port_figures.py``, which reads
-handoff/mosaicker_slow.lib): the base of run r20 and the final revision of
-run l09 (commit afa1216), which carry the spare cells. The view counts from the clock
-pin, and the budgets from the mean clock arrival at the registers, so the
-figures are moved by the mean arrival that the clock report gave at the
-slow corner: 2.914 ns for clk and 2.793 ns for axi_clk in r20, 2.627 ns and
-2.521 ns in l09 (release 1.0's r18 and l07: 2.681 and 2.502 ns, 2.347 and
-2.313 ns). The block's share is the period less the budget outside
-it. An input's setup figure is the latest that its data may arrive after
-the mean clock arrival, less the share; an output's figure is its latest
-clock-to-output delay after the mean arrival. Every group of both
-revisions is within its share in the view. The view carries neither the
-clock uncertainty nor the derates of sign-off: the final revision's
-tile_in_valid, 3.996 ns against its share of 4.795 ns here, ends on the
-path that its fourth ECO round buffers, as at release 1.0 (l07: 4.134 ns).
+handoff/mosaicker_slow.lib): the base of run r22 and the final revision of
+run l11. The view counts from the clock pin, and the budgets from the mean
+clock arrival at the registers, so the figures are moved by the mean
+arrival that the clock report gave at the slow corner: 2.920 ns for clk
+and 2.817 ns for axi_clk in r22, 3.062 ns and 3.097 ns in l11. The block's
+share is the period less the budget outside it. An input's setup figure
+is the latest that its data may arrive after the mean clock arrival, less
+the share; an output's figure is its latest clock-to-output delay after
+the mean arrival. Every group of both revisions is within its share in
+the view. The view carries neither the clock uncertainty nor the derates
+of sign-off: the final revision's tile_in_valid, 4.202 ns against its
+share of 4.795 ns here, is its slowest input.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock, budget outside, share
-     - base (r20), slow view: input setup or latest output, ns
-     - final revision (l09), same
+     - base (r22), slow view: input setup or latest output, ns
+     - final revision (l11), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 2.956, 4.471, 2.013
-     - setup 3.134, 3.666, 2.206
+     - setup 2.855, 4.388, 1.683
+     - setup 3.929, 4.100, 1.941
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.121
-     - 1.834
+     - 2.034
+     - 1.962
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 3.620, 4.294, 2.482, 4.298
-     - setup 2.485, 3.996, 1.357, 4.229
+     - setup 2.866, 4.034, 1.760, 4.148
+     - setup 2.359, 4.202, 1.398, 4.199
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 2.375, 2.129, 2.231, 2.060
-     - 2.373, 2.050, 1.991, 1.823
+     - 2.303, 2.130, 2.166, 2.124
+     - 2.237, 2.085, 2.141, 2.254
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.730
-     - setup 1.747
+     - setup 1.223
+     - setup 1.778
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 1.946, 1.742
-     - 1.968, 1.818
+     - 1.929, 1.703
+     - 1.855, 1.710
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
-     - setup 2.405 at most (s_axi_wvalid)
-     - setup 2.448 at most (s_axi_wvalid)
+     - setup 2.530 at most (s_axi_wvalid)
+     - setup 2.391 at most (s_axi_wvalid)
    * - s_axi_* outputs
      - axi_clk, 8.7, 8.690
-     - 1.881 at most (s_axi_rdata)
-     - 1.946 at most (s_axi_rdata)
+     - 1.994 at most (s_axi_rdata)
+     - 1.953 at most (s_axi_rdata)
 
 Power
 -----
