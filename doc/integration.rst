@@ -144,10 +144,10 @@ south over the whole die, 2.2 um wide at a 75.6 um pitch. TopMetal2 is left
 to the chip, which must feed every strap from its TopMetal2 grid along the
 north and south edges or across the block. The chip's budget is 3% of static
 IR drop per rail from its pads to the cells. The block's own share, with
-every strap fed at its pin shapes, was at most 0.09% on either rail in
-the base revision's sign-off of run r20 (r20s: 0.085% and 0.092%) and in
-the final revision's (l09s: 0.087% and 0.070%), so nearly the whole budget
-is left to the chip's grid.
+every strap fed at its pin shapes, was at most 0.16% on either rail in
+the base revision's sign-off of run r22 (r22s: 0.088% VDD and 0.109% VSS)
+and in the final revision's (l11s: 0.152% and 0.146%), so nearly the whole
+budget is left to the chip's grid.
 
 Revisions
 ---------

@@ -378,6 +378,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - sign-off drc passes (3 of 3, without the kit's extra rules, which l09s ran on the same GDS); frozen 4 of 4
      - 1,167,700 (sign-off)
+   * - r22, r22s (SIGNOFF PASS)
+     - 012124f
+     - the RTL with the point input, one-access, waiting-access and OFFSET strobe repairs, synthesis to views with the flow of release 1.1 (three ECO rounds, spare_clock with 4 flops buffered); full sign-off with --record (r22s)
+     - +0.070 (flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.008 (shift, fast)
+     - 0
+     - 0 (router); sign-off r22s: SIGNOFF PASS, DRC 3 of 3 with the extra rules
+     - 1,139,000 (sign-off)
+   * - l11, l11s (SIGNOFF PASS)
+     - 012124f, and 058f8a5 for the port_clock stage
+     - the final revision beside r22; four ECO rounds (the fourth buffered no stage), spare_clock (4 flops), then port_clock, added after the first sign-off failed the clocks check on one port register at 0.537 ns from the mean (one clock pin off a useful-skew buffer); full sign-off with --record (l11s)
+     - +0.071 (flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.003 (shift, fast)
+     - 0
+     - 0 (router); sign-off l11s: SIGNOFF PASS, DRC 3 of 3 with the extra rules, frozen 4 of 4
+     - 1,198,900 (sign-off)
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.
