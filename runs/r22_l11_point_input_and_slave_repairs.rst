@@ -319,11 +319,13 @@ The floorplan check in the first CI rehearsal on these commits failed::
     FAIL utilization at the floorplan 52.05%, target 51% within 1.0 points in the frozen outline
 
 At release 1.1 the figure was 51.83%. The repaired RTL adds 12 flops
-(about 0.02 points); the rest comes from ABC's mapping of the flat
-netlist. Synthesized with one repair each on the RTL of e04c909, the
-synthesized cells took 51.51% (point input), 51.69% (AXI4-Lite slave) and
-51.55% (OFFSET strobes) of the free area, against 51.44% before and 51.66%
-with all four, before tie cells and spares. The outline is locked, so the
+(about 0.04 points with their scan muxes and tie cells); the rest comes
+from ABC's mapping of the flat netlist. Synthesized with one repair each
+on the RTL of e04c909, the netlist after buffer removal, scan and tie
+cells took 51.51% (point input), 51.69% (AXI4-Lite slave) and 51.55%
+(OFFSET strobes) of the free area (the core less the SRAMs), against
+51.44% before and 51.66% with all four. The spare cells add 0.39
+points. The outline is locked, so the
 miss stands in signoff/pending under the project's own key utilization.
 The floorplan check and the utilization script report it as PENDING only
 at exactly the listed figure and fail on a row whose item is met, and the

@@ -52,7 +52,7 @@ routed database at commit afa1216 and is outside the build and CI.
 What stays open (signoff/pending lists the first):
 - Base utilization, 52.05% at the floorplan and in the utilization
   script, against 51% within 1.0 point in the frozen outline. The
-  repairs add 12 flops (about 0.02 points), and ABC maps the flat
+  repairs add 12 flops (about 0.04 points), and ABC maps the flat
   netlist differently: each repair alone moved the figure by 0.07 to 0.25
   points. The floorplan check and the utilization script report it as
   PENDING at exactly that figure. Sharing the 5,846 reset-pin tie cells
