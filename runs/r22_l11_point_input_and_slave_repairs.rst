@@ -330,7 +330,7 @@ miss stands in signoff/pending under the project's own key utilization.
 The floorplan check and the utilization script report it as PENDING only
 at exactly the listed figure and fail on a row whose item is met, and the
 floorplan fault run shows a row of another figure failing. Sharing the
-5,846 reset-pin tie cells would take about 2.4 points off, but changes
+5,858 reset-pin tie cells would take about 2.4 points off, but changes
 the netlist of both revisions and needs both layouts again. It was not
 tried.
 

@@ -55,7 +55,7 @@ What stays open (signoff/pending lists the first):
   repairs add 12 flops (about 0.04 points), and ABC maps the flat
   netlist differently: each repair alone moved the figure by 0.07 to 0.25
   points. The floorplan check and the utilization script report it as
-  PENDING at exactly that figure. Sharing the 5,846 reset-pin tie cells
+  PENDING at exactly that figure. Sharing the 5,858 reset-pin tie cells
   would take about 2.4 points off but needs the flow of both revisions
   again, and was not tried.
 - Not met: the fix of the tile port path at its cause. Three ways of
@@ -80,8 +80,8 @@ What stays open (signoff/pending lists the first):
   final revision's port_clock stage takes it back; the base needed
   none); the tree stage gives the spare flops a subtree of long leaves,
   and the rounds' clock split puts a buffer at the centroid of a leaf's
-  slow sinks; the spare clock buffers stand up to about 100 um from their
-  flops; the first ECO round is not incremental; should a round's locked
+  slow sinks; a spare clock buffer can stand far from its flop where the
+  rows around the group are full (up to 99.8 um in r20); the first ECO round is not incremental; should a round's locked
   legalization fail, its fallback moves every cell; the ECO rounds'
   sizing reads the nets it touches on the placement estimate; the flow's
   final report counts as violations the fanout lines it cannot parse
@@ -93,7 +93,7 @@ limits and run `make -j2 signoff SIGNOFF_ARGS=--release`, as r19 and l08
 did. Release 1.1 is built the same way from 508197c.
 
 The outline is locked (die area goal 2,972,605 um2): die 3,249.60 x
-914.76 um, core 3,240.00 x 907.20 um, aspect 3.55. The 5,846 tie cells on
+914.76 um, core 3,240.00 x 907.20 um, aspect 3.55. The 5,858 tie cells on
 the scan flops' reset pins (the kit has no flop without a reset) count in
 the utilization. RTL freeze is declared (specification, section RTL
 freeze), so an RTL change needs a reason from a report, a review or a
