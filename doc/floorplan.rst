@@ -22,11 +22,12 @@ built in the same outline. Utilization is defined as the standard-cell area
 over the core area less the SRAM area, with the cell area taken after scan
 flops have been swapped in and tie cells split to one per load, and before
 any buffering by the placement repairs. In the frozen outline the base's
-netlist fills 51.44% (run r19), after the fusion lane change of r12; the
-utilization script and the floorplan check hold a frozen outline's figure
-to the target within 1.0 point (UTILIZATION_TOLERANCE), and the sizing
-step's window of one row below the target applies only while CORE_HEIGHT
-is unset.
+netlist and spare cells fill 52.05% (run r22), 1.05 points over the
+target, a miss listed in signoff/pending. The utilization script and the
+floorplan check hold a frozen outline's figure to the target within 1.0
+point (UTILIZATION_TOLERANCE), or to the figure of a pending row, and the
+sizing step's window of one row below the target applies only while
+CORE_HEIGHT is unset.
 
 .. list-table::
    :header-rows: 1
