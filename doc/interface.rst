@@ -182,9 +182,11 @@ an address outside the map returns SLVERR with read data 0, and a write to
 it changes nothing. A write to a read-only register changes nothing and
 returns OKAY, except STATUS, whose bit 8 is cleared by writing 1.
 
-An access that the slave has accepted when the core enters reset completes
-with SLVERR and, for a read, data 0. An access is accepted when its address
-handshake (and, for a write, its data handshake) has completed.
+An access of which the slave has taken any handshake when the core enters
+reset, and which the core has not acknowledged, completes with SLVERR,
+writes nothing and, for a read, returns data 0. An access is accepted when
+its address handshake (and, for a write, its data handshake) has
+completed.
 
 Register map
 ~~~~~~~~~~~~
@@ -372,7 +374,8 @@ Where requests meet
      - the response is held; the slave accepts no further access until the
        response is taken
    * - rst_n alone during an AXI4-Lite access
-     - an access not yet acknowledged by the core completes with SLVERR
+     - an access of which the slave has taken any handshake and that the
+       core has not acknowledged completes with SLVERR and writes nothing
    * - axi_rst_n alone during an access
      - the access is abandoned; a register write is done whole or not at
        all, and no response is sent

@@ -515,8 +515,8 @@ clock edge.
        core-side handshake. pt_ready, tile_in_ready, tile_out_valid and
        gd_valid are low while the core is in reset. The AXI4-Lite slave
        holds its ready signals low while the core is in reset and completes
-       an access that it had accepted but that the core had not acknowledged
-       with SLVERR.
+       with SLVERR an access of which it had taken any handshake but that
+       the core had not acknowledged.
    * - axi_rst_n low
      - returns the slave to idle and abandons an access that has not reached
        the core, with no partial register write. The core keeps running.

@@ -21,20 +21,22 @@ commits, 159324c and 508197c.
 
 ## Status
 
-Both revisions are signed off on the RTL that mends four faults at the
-ports (commit 012124f): a record taken while both frame-buffer halves were
-full was judged by a later RANGE, the AXI4-Lite slave accepted a second
-access while it served the first, an accepted access waiting when the
-core entered reset was performed after the reset, and an OFFSET write put
-the bytes that it did not select back to their value at the write. Each
-has a test in the bench that fails on the earlier RTL (run record
+The final revision is signed off, and the base is not signed off while its
+utilization item stands in signoff/pending (below); both are built from
+the RTL that mends four faults at the ports (commit 012124f): a record
+taken while both frame-buffer halves were full was judged by a later
+RANGE, the AXI4-Lite slave accepted a second access while it served the
+first, an accepted access waiting when the core entered reset was
+performed after the reset, and an OFFSET write put the bytes that it did
+not select back to their value at the write. Each has a test in the bench
+that fails on the earlier RTL (run record
 runs/r22_l11_point_input_and_slave_repairs.rst). Both revisions were laid
-out again from synthesis with the flow of release 1.1: r22 (base) and
-l11 (final revision), which closes on one stage more (port_clock,
+out again from synthesis with the flow of release 1.1: r22 (base) and l11
+(final revision), which closes on one stage more (port_clock,
 flow/eco_port_clock.tcl, commit 058f8a5) that took a tile port register
-off the useful-skew buffer that its third ECO round had given it.
-`signoff run --record` in full, the kit's extra DRC rules included, ended
-SIGNOFF PASS on both and wrote runs/signoff.csv: r22s on commit 012124f
+off the useful-skew buffer that its third ECO round had given it. `signoff
+run --record` in full, the kit's extra DRC rules included, ended SIGNOFF
+PASS on both and wrote runs/signoff.csv: r22s on commit 012124f
 (signoff/mosaicker.toml, 29 passed, DRC 3 of 3 in 3,012 s) and l11s on
 commit 058f8a5 (signoff/mosaicker_lm.toml, 30 passed, frozen 4 of 4
 against the base, DRC 3 of 3 in 2,907 s). The project's own scripts pass
