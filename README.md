@@ -57,9 +57,14 @@ What stays open (signoff/pending lists the first):
   repairs add 12 flops (about 0.04 points), and ABC maps the flat
   netlist differently: each repair alone moved the figure by 0.07 to 0.25
   points. The floorplan check and the utilization script report it as
-  PENDING at exactly that figure. Sharing the 5,858 reset-pin tie cells
-  would take about 2.4 points off but needs the flow of both revisions
-  again, and was not tried.
+  PENDING at exactly that figure. Sharing tie cells is no cure at the
+  Liberty fanout limit of eight: of r22's 5,858 reset-pin tie cells (7.26
+  um2 each) at least 733 would stay, taking 2.14 points off, to 49.91%,
+  and of l11's 6,110 at least 764, to 52.00% against the final
+  revision's 52.5% floor. Shared by pairs, both would lie inside their
+  bands (50.83% and 52.95%). These figures are computed from the tie
+  counts of r22's and l11's floorplan databases; no layout was run, and
+  either change needs the flow of both revisions again.
 - Not met: the fix of the tile port path at its cause. Three ways of
   holding the port registers at their pins were tried at placement
   (trials r20a to r20c, run record of r20 and l09) and dropped. In l11
