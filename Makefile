@@ -40,9 +40,9 @@ ifeq ($(FROZEN_FLOORPLAN),)
 # floorplan, macros, pins and scan flops
 FLOORPLAN_SETTINGS := DESIGN DONT_USE SCAN_CHAINS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION DIE_MARGIN_SITES \
     DIE_MARGIN_ROWS MACRO_HALO MACRO_PAIR_GAP FB_PATTERN MAP_PATTERN PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL \
-    PIN_SPACING_TRACKS RESERVE_CELLS RESERVE_OFFSET
+    PIN_SPACING_TRACKS RESERVE_CELLS RESERVE_OFFSET RESET_TIE_LOADS
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(FUNC_SDC) flow/setup.tcl flow/netlist.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(FUNC_SDC) flow/setup.tcl flow/netlist.tcl flow/reset_ties.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run,$(OPENROAD) flow/floorplan.tcl,$(@D)/floorplan.log)

@@ -63,6 +63,10 @@ PIN_SPACING_TRACKS ?= 2
 RESERVE_CELLS ?= 4300
 RESERVE_OFFSET ?= 150
 SCAN_CHAINS ?= 8
+# reset pins that one tie-high cell drives in the base revision
+# (flow/reset_ties.tcl): with one each, the base filled 52.05% of the
+# frozen outline in run r22, against 51% within 1.0 point
+RESET_TIE_LOADS ?= 2
 
 # power grid
 RAIL_WIDTH ?= 0.44
