@@ -40,9 +40,9 @@ ifeq ($(FROZEN_FLOORPLAN),)
 # floorplan, macros, pins and scan flops
 FLOORPLAN_SETTINGS := DESIGN DONT_USE SCAN_CHAINS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION DIE_MARGIN_SITES \
     DIE_MARGIN_ROWS MACRO_HALO MACRO_PAIR_GAP FB_PATTERN MAP_PATTERN PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL \
-    PIN_SPACING_TRACKS RESERVE_CELLS RESERVE_OFFSET RESET_TIE_LOADS
+    PIN_SPACING_TRACKS RESERVE_CELLS RESERVE_OFFSET
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(FUNC_SDC) flow/setup.tcl flow/netlist.tcl flow/reset_ties.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(FUNC_SDC) flow/setup.tcl flow/netlist.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run,$(OPENROAD) flow/floorplan.tcl,$(@D)/floorplan.log)
@@ -77,9 +77,9 @@ endif
 
 # global placement, repair and detailed placement
 PLACE_SETTINGS := WIRE_ESTIMATE_SCALE DONT_USE PLACE_DENSITY GPL_ROUTABILITY LANE_ANCHOR_WIDTH LANE_ANCHOR_PITCH MAX_FANOUT SETUP_MARGIN ELECTRICAL_MARGIN FLOW_MAX_TRANSITION ROUTING_LAYERS LAYER_ADJUSTMENTS \
-    SCAN_CHAINS SCAN_COLUMN CLOCK_GATE_SPAN CLOCK_GATE_MIN
+    SCAN_CHAINS SCAN_COLUMN CLOCK_GATE_SPAN CLOCK_GATE_MIN RESET_TIE_SPAN
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl $(SPARE_LIST),$(PLACE_SETTINGS))
+	$(call stamp,$< $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS) $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/reset_ties.tcl $(SPARE_LIST),$(PLACE_SETTINGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/place.tcl,$(@D)/place.log)
@@ -230,7 +230,7 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	if PENDING_FILE=$(BUILD)/fault/pending $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/pending.log 2>&1; then \
 	    cat $(BUILD)/fault/pending.log; echo "the floorplan check took a pending row of another figure"; exit 1; \
 	fi
-	grep '^FAIL utilization at the floorplan .*99.99%' $(BUILD)/fault/pending.log
+	grep '^FAIL utilization of the netlist .*99.99%' $(BUILD)/fault/pending.log
 
 # spare cells against their list, and the groups' reach over the band;
 # the fault run removes a group, which the check must reject
@@ -398,7 +398,7 @@ LM_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.05
 LM_ROUTE_THREADS ?= 7
 LM_MAKE := $(MAKE) --no-print-directory BUILD=$(LM_BUILD) DESIGN_JSON=eco/design_lm.json \
     FROZEN_FLOORPLAN=$(BUILD)/pdn/$(DESIGN).odb LAYER_ADJUSTMENTS='$(LM_LAYER_ADJUSTMENTS)' \
-    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl LAST_ECO=eco4 FINAL_FROM=port_clock
+    ROUTE_THREADS=$(LM_ROUTE_THREADS) ECO2_SCRIPT=flow/eco_sizing.tcl LAST_ECO=eco4 FINAL_FROM=port_clock RESET_TIE_SPAN=0
 lm-%: lm-source $(BUILD)/pdn/$(DESIGN).odb
 	$(LM_MAKE) $*
 

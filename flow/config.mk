@@ -63,10 +63,6 @@ PIN_SPACING_TRACKS ?= 2
 RESERVE_CELLS ?= 4300
 RESERVE_OFFSET ?= 150
 SCAN_CHAINS ?= 8
-# reset pins that one tie-high cell drives in the base revision
-# (flow/reset_ties.tcl): with one each, the base filled 52.05% of the
-# frozen outline in run r22, against 51% within 1.0 point
-RESET_TIE_LOADS ?= 2
 
 # power grid
 RAIL_WIDTH ?= 0.44
@@ -119,6 +115,11 @@ SPARE_DISTANCE_STEP ?= 2
 CLOCK_GATE_SPAN ?= 400
 CLOCK_GATE_MIN ?= 32
 SCAN_COLUMN ?= 20
+# flops within this distance (um) share a reset tie-high cell after global
+# placement (flow/reset_ties.tcl): with a cell each the base filled 52.05%
+# of the frozen outline in run r22, against 51% within 1.0 point; the final
+# revision sets 0 (LM_MAKE in the Makefile)
+RESET_TIE_SPAN ?= 20
 
 # clock tree
 CTS_ROOT_BUFFER ?= sg13g2_buf_16

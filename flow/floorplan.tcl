@@ -1,7 +1,6 @@
 source flow/setup.tcl
 
 source flow/netlist.tcl
-source flow/reset_ties.tcl
 
 # core height from the cell area at the target utilization, until the
 # outline is frozen; from then on CORE_HEIGHT holds it

@@ -77,9 +77,10 @@ foreach anchor $anchors {
     odb::dbInst_destroy $anchor
 }
 source flow/spares.tcl
+source flow/reset_ties.tcl
 
-# the placer spreads tie cells far from their single load, so each goes back
-# beside its load before legalization; an sram pin tied from afar breaks slew
+# the placer spreads tie cells far from their loads, so each goes back
+# beside its first load before legalization; an sram pin tied from afar breaks slew
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {

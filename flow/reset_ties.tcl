@@ -1,66 +1,104 @@
-# The base revision's reset-pin tie cells, shared in pairs.
+# Reset-pin tie cells shared by neighbouring flops, after global placement.
 #
 # Every flop of the kit has a reset pin, so each flop without a reset gets
-# a tie-high cell on RESET_B, one per load after repair_tie_fanout. Those
-# cells count in utilization (floorplan, section Utilization), and one per
-# pin put the base at 52.05% of the frozen outline against 51% within 1.0
-# point (run r22). Here two flops of one register (the same name up to its
-# last bit index) share one tie-high cell; a register's odd last flop keeps
-# its own. RESET_TIE_LOADS is the number of reset pins a tie cell drives:
-# 1 leaves the netlist as repair_tie_fanout made it, and anything but 1
-# or 2 stops the stage. The final revision does not source this file.
-set loads_per_tie $::env(RESET_TIE_LOADS)
-if {$loads_per_tie ni {1 2}} {
-    puts "FAIL RESET_TIE_LOADS is $loads_per_tie, not 1 or 2"
-    exit 1
+# a tie-high cell on RESET_B, one per load from the floorplan stage on.
+# Those cells count in utilization (floorplan notes, section Sizes). Here
+# each such flop, in database order, shares its tie with the nearest flop
+# of the same kind that is still alone and lies within RESET_TIE_SPAN um
+# (Manhattan distance between the RESET_B pins), and the other tie goes.
+# The netlist that global placement sees is left as it was, since sharing
+# the ties at the floorplan made the placer diverge (run r23).
+#
+# RESET_TIE_SPAN 0 shares nothing; the final revision runs with 0. The
+# removed cells' area is taken off the database's floorplan_cell_area, the
+# synthesized cell area that the utilization script and the floorplan
+# check read, and kept as reset_tie_area_shared.
+set span [expr {round($::env(RESET_TIE_SPAN) * [$block getDbUnitsPerMicron])}]
+if {$span < 0} {
+    fail "RESET_TIE_SPAN is $::env(RESET_TIE_SPAN), below 0"
 }
 
-# each tie-high cell that drives one reset pin, keyed by its flop's register
-set registers [dict create]
-set ties 0
+# each flop whose reset pin has a tie-high cell of its own
+set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
-    incr ties
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm L_HI] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $inst} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
-    set load [lindex $loads 0]
-    if {[[$load getMTerm] getName] ne "RESET_B"} continue
-    set flop [[$load getInst] getName]
-    # the register: the flop's name less its last bit index, which the
-    # netlist writes as name\[N\]_reg
-    set bit -1
-    set register $flop
-    regexp {^(.*)\\\[([0-9]+)\\\]_reg$} $flop -> register bit
-    dict lappend registers $register [list $bit $inst $net $load]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "RESET_B"} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} {
+        fail "reset pin of [[[lindex $loads 0] getInst] getName] has no location"
+    }
+    lappend flops [list $inst $net [lindex $loads 0] $x $y]
 }
 
-set reset_ties 0
+# buckets of span x span, so that a partner lies in the 3 x 3 around a flop
+set shared_area 0.0
 set removed 0
-if {$loads_per_tie == 2} {
-    foreach register [lsort [dict keys $registers]] {
-        set flops [lsort -integer -index 0 [dict get $registers $register]]
-        incr reset_ties [llength $flops]
-        for {set i 0} {$i + 1 < [llength $flops]} {incr i 2} {
-            lassign [lindex $flops $i] first_bit first_tie first_net
-            lassign [lindex $flops [expr {$i + 1}]] second_bit second_tie second_net second_load
-            $second_load disconnect
-            $second_load connect $first_net
-            odb::dbInst_destroy $second_tie
-            odb::dbNet_destroy $second_net
+if {$span > 0} {
+    set index 0
+    foreach flop $flops {
+        lassign $flop tie net load x y
+        lappend bucket([expr {$x / $span}],[expr {$y / $span}]) $index
+        incr index
+    }
+    set index 0
+    foreach flop $flops {
+        if {[info exists paired($index)]} {
+            incr index
+            continue
+        }
+        lassign $flop tie net load x y
+        set column [expr {$x / $span}]
+        set row [expr {$y / $span}]
+        set best -1
+        set best_distance [expr {$span + 1}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [expr {$column + $dx}],[expr {$row + $dy}]
+                if {![info exists bucket($key)]} continue
+                foreach other $bucket($key) {
+                    if {$other == $index || [info exists paired($other)]} continue
+                    lassign [lindex $flops $other] other_tie other_net other_load other_x other_y
+                    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                    if {$distance < $best_distance || ($distance == $best_distance && $other < $best)} {
+                        set best $other
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {$best >= 0 && $best_distance <= $span} {
+            set paired($index) 1
+            set paired($best) 1
+            lassign [lindex $flops $best] other_tie other_net other_load
+            set master [$other_tie getMaster]
+            set shared_area [expr {$shared_area + double([$master getWidth]) * [$master getHeight] \
+                / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+            $other_load disconnect
+            $other_load connect $net
+            odb::dbInst_destroy $other_tie
+            odb::dbNet_destroy $other_net
             incr removed
         }
-    }
-} else {
-    foreach register [dict keys $registers] {
-        incr reset_ties [llength [dict get $registers $register]]
+        incr index
     }
 }
-puts [format "reset ties: %d tie-high cells, %d of them on one reset pin each, %d registers; %d removed, %d loads a tie" \
-    $ties $reset_ties [dict size $registers] $removed $loads_per_tie]
+
+# with nothing shared the database is left exactly as it was
+if {$span > 0} {
+    set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+    if {$property eq "NULL"} {
+        fail "the database holds no synthesized cell area"
+    }
+    $property setValue [expr {[$property getValue] - $shared_area}]
+    odb::dbDoubleProperty_create $block reset_tie_area_shared $shared_area
+}
+puts [format "reset ties: %d flops with a tie-high cell of their own, %d cells removed within %s um, %.1f um2" \
+    [llength $flops] $removed $::env(RESET_TIE_SPAN) $shared_area]

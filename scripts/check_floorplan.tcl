@@ -135,13 +135,13 @@ if {$property eq "NULL" || $spares eq "NULL"} {
     set row_share [expr {100.0 * $sized_area / ($free_area - $core_width * 3.78) - $sized}]
     if {$::env(CORE_HEIGHT) eq ""} {
         judge [expr {$sized <= $target && $sized >= $target - $row_share - 0.01}] \
-            [format "utilization at the floorplan %.2f%%, target %s%% (one row is %.2f points)" $sized $target $row_share]
+            [format "utilization of the netlist %.2f%%, target %s%% (one row is %.2f points)" $sized $target $row_share]
     } else {
         # the outline is frozen, so a later netlist moves the utilization
         judge [expr {abs([um [$core dy]] - $::env(CORE_HEIGHT)) < 0.001}] \
             [format "core height %.2f um, frozen at %s um" [um [$core dy]] $::env(CORE_HEIGHT)]
         set verdict [judge_pending utilization [expr {abs($sized - $target) <= $::env(UTILIZATION_TOLERANCE)}] $sized \
-            [format "utilization at the floorplan %.2f%%, target %s%% within %s points in the frozen outline" \
+            [format "utilization of the netlist %.2f%%, target %s%% within %s points in the frozen outline" \
                  $sized $target $::env(UTILIZATION_TOLERANCE)]]
         puts $verdict
         if {[string match FAIL* $verdict]} {
