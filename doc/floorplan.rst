@@ -20,14 +20,23 @@ flow now takes the core height as a setting (CORE_HEIGHT) rather than from
 the netlist, so that later netlists, the final revision's included, are
 built in the same outline. Utilization is defined as the standard-cell area
 over the core area less the SRAM area, with the cell area taken after scan
-flops have been swapped in and tie cells split to one per load, and before
-any buffering by the placement repairs. In the frozen outline the base's
-netlist and spare cells fill 52.05% (run r22), 1.05 points over the
-target, a miss listed in signoff/pending. The utilization script and the
-floorplan check hold a frozen outline's figure to the target within 1.0
-point (UTILIZATION_TOLERANCE), or to the figure of a pending row, and the
-sizing step's window of one row below the target applies only while
+flops have been swapped in and tie cells split to one per load, less the
+reset tie cells that the placement stage shares (below), and before any
+buffering by the placement repairs. In the frozen outline the base's
+netlist and spare cells fill 50.99% (run r24). The utilization script and
+the floorplan check hold a frozen outline's figure to the target within
+1.0 point (UTILIZATION_TOLERANCE), or to the figure of a pending row, and
+the sizing step's window of one row below the target applies only while
 CORE_HEIGHT is unset.
+
+Every flop of the kit has a reset pin, so each of the base's 5,858 flops
+without a reset has a tie-high cell on RESET_B. After global placement,
+each such flop shares its cell with the nearest such flop within 20 um
+(RESET_TIE_SPAN, flow/reset_ties.tcl), and 2,545 cells go (18,470.6 um2,
+1.06 points). With a cell each the base filled 52.05% (run r22). Sharing
+them at the floorplan instead made global placement diverge (run r23).
+The final revision shares none (RESET_TIE_SPAN 0) and fills 54.23% (run
+l11), within its 52.5 to 57.5% range.
 
 .. list-table::
    :header-rows: 1

@@ -83,11 +83,11 @@ Port budgets against the Liberty view
 
 The table gives each port group's worst figure in each revision's
 slow-corner Liberty view (``scripts/port_figures.py``, which reads
-handoff/mosaicker_slow.lib): the base of run r22 and the final revision of
+handoff/mosaicker_slow.lib): the base of run r24 and the final revision of
 run l11. The view counts from the clock pin, and the budgets from the mean
 clock arrival at the registers, so the figures are moved by the mean
-arrival that the clock report gave at the slow corner: 2.920 ns for clk
-and 2.817 ns for axi_clk in r22, 3.062 ns and 3.097 ns in l11. The block's
+arrival that the clock report gave at the slow corner: 2.906 ns for clk
+and 2.804 ns for axi_clk in r24, 3.062 ns and 3.097 ns in l11. The block's
 share is the period less the budget outside it. An input's setup figure
 is the latest that its data may arrive after the mean clock arrival, less
 the share; an output's figure is its latest clock-to-output delay after
@@ -101,39 +101,39 @@ share of 4.795 ns here, is its slowest input.
 
    * - group
      - clock, budget outside, share
-     - base (r22), slow view: input setup or latest output, ns
+     - base (r24), slow view: input setup or latest output, ns
      - final revision (l11), same
    * - pt_data, pt_valid, pt_last (in)
      - clk, 3.5, 5.195
-     - setup 2.855, 4.388, 1.683
+     - setup 2.682, 4.347, 1.761
      - setup 3.929, 4.100, 1.941
    * - pt_ready (out)
      - clk, 3.5, 5.195
-     - 2.034
+     - 2.009
      - 1.962
    * - tile_in_data, tile_in_valid, tile_in_last, tile_out_ready (in)
      - clk, 3.9, 4.795
-     - setup 2.866, 4.034, 1.760, 4.148
+     - setup 2.737, 4.182, 1.773, 4.177
      - setup 2.359, 4.202, 1.398, 4.199
    * - tile_out_data, tile_out_valid, tile_out_last, tile_in_ready (out)
      - clk, 3.9, 4.795
-     - 2.303, 2.130, 2.166, 2.124
+     - 2.292, 2.037, 2.348, 2.147
      - 2.237, 2.085, 2.141, 2.254
    * - gd_ready (in)
      - clk, 4.7, 3.995
-     - setup 1.223
+     - setup 1.235
      - setup 1.778
    * - gd_data, gd_valid (out)
      - clk, 4.7, 3.995
-     - 1.929, 1.703
+     - 1.936, 1.779
      - 1.855, 1.710
    * - s_axi_* inputs
      - axi_clk, 8.7, 8.690
-     - setup 2.530 at most (s_axi_wvalid)
+     - setup 2.517 at most (s_axi_wvalid)
      - setup 2.391 at most (s_axi_wvalid)
    * - s_axi_* outputs
      - axi_clk, 8.7, 8.690
-     - 1.994 at most (s_axi_rdata)
+     - 2.047 at most (s_axi_rdata)
      - 1.953 at most (s_axi_rdata)
 
 Power
@@ -145,7 +145,7 @@ to the chip, which must feed every strap from its TopMetal2 grid along the
 north and south edges or across the block. The chip's budget is 3% of static
 IR drop per rail from its pads to the cells. The block's own share, with
 every strap fed at its pin shapes, was at most 0.16% on either rail in
-the base revision's sign-off of run r22 (r22s: 0.088% VDD and 0.109% VSS)
+the base revision's sign-off of run r24 (r24s: 0.086% VDD and 0.107% VSS)
 and in the final revision's (l11s: 0.152% and 0.146%), so nearly the whole
 budget is left to the chip's grid.
 

@@ -396,6 +396,24 @@ at the stage reached (ideal clocks through r04).
      - 0
      - 0 (router); sign-off l11s: SIGNOFF PASS, DRC 3 of 3 with the extra rules, frozen 4 of 4
      - 1,198,900 (sign-off)
+   * - r23
+     - b4f7edf
+     - the base with reset tie cells shared by two bits of a register at the floorplan; global placement diverged (HPWL 3.6e6 to 5.4e7 um over 10,420 iterations) and electrical repair ran over an hour; stopped in placement
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - r24, r24s (SIGNOFF PASS)
+     - 0db649b
+     - the base with reset tie cells shared by flops within 20 um after global placement (2,545 cells fewer, utilization 50.99%), synthesis to views with the flow of r22; full sign-off with --record (r24s)
+     - +0.055 (flow report and sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.016 (shift, fast)
+     - 0
+     - 0 (router); sign-off r24s: SIGNOFF PASS, DRC 3 of 3 with the extra rules
+     - 1,119,680 (sign-off)
 
 The testbench and mutant results are in b01 and b02. Runs named l01 and on are the final revision's. From r05 on, slack is
 measured with the built tree.

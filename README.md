@@ -12,7 +12,7 @@ half that rate.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed GDS of run r22, with spare cells (frame-buffer
+The picture is the routed GDS of run r24, with spare cells (frame-buffer
 SRAMs along the north edge, map banks mirrored along the south edge, logic
 band between them, the central channels carrying the point and tile
 ports); the final revision's is runs/layout_routed_lm.png (run l11).
@@ -21,114 +21,103 @@ commits, 159324c and 508197c.
 
 ## Status
 
-The final revision is signed off, and the base is not signed off while its
-utilization item stands in signoff/pending (below); both are built from
-the RTL that mends four faults at the ports (commit 012124f): a record
-taken while both frame-buffer halves were full was judged by a later
-RANGE, the AXI4-Lite slave accepted a second access while it served the
-first, an accepted access waiting when the core entered reset was
-performed after the reset, and an OFFSET write put the bytes that it did
-not select back to their value at the write. Each has a test in the bench
-that fails on the earlier RTL (run record
-runs/r22_l11_point_input_and_slave_repairs.rst). Both revisions were laid
-out again from synthesis with the flow of release 1.1: r22 (base) and l11
-(final revision), which closes on one stage more (port_clock,
-flow/eco_port_clock.tcl, commit 058f8a5) that took a tile port register
-off the useful-skew buffer that its third ECO round had given it. `signoff
-run --record` in full, the kit's extra DRC rules included, ended SIGNOFF
-PASS on both and wrote runs/signoff.csv: r22s on commit 012124f
-(signoff/mosaicker.toml, 29 passed, DRC 3 of 3 in 3,012 s) and l11s on
-commit 058f8a5 (signoff/mosaicker_lm.toml, 30 passed, frozen 4 of 4
-against the base, DRC 3 of 3 in 2,907 s). The project's own scripts pass
-on both builds and each fault run fails as it should, but for one item:
-the base fills 52.05% of the frozen outline, over the 51% target's
-1.0-point allowance, and stands in signoff/pending (below).
+The base is signed off on commit 0db649b (r24s). The final revision was
+signed off on commit 058f8a5 (l11s); a build of the current commit lays
+it out again from placement, which should give l11's databases and has
+not been run. No release is declared on these commits.
 
-No release has been declared on these commits: the clean-clone `make
--j2 signoff SIGNOFF_ARGS=--release` has not been run on them. Release 1.1
-(commit 508197c, record runs/r21_l10_release_1_1.rst) carries the four
-faults. Its scripts and patches stay buildable from that commit, and
-scripts/spare_rehearsal.tcl, the metal-only rehearsal, ran on r20's
-routed database at commit afa1216 and is outside the build and CI.
+- Base: run r24, synthesis to views, then `signoff run --record` in full
+  (r24s): SIGNOFF PASS, 29 passed, DRC 3 of 3 with the kit's extra rules
+  in 3,062 s. The project's own scripts pass on its build and each fault
+  run fails as it should. Its reset tie cells are shared by neighbouring
+  flops after global placement (flow/reset_ties.tcl), which brings its
+  utilization to 50.99% of the frozen outline (run record of r23 and
+  r24).
+- Final revision: run l11, signed off as l11s (SIGNOFF PASS, 30 passed,
+  frozen 4 of 4 against the base, DRC 3 of 3 with the extra rules). It
+  shares no reset tie (RESET_TIE_SPAN 0), and the tie script then leaves
+  its placement database unchanged, but the script is among its
+  placement stage's inputs, so its stages from placement on run again.
+- Release 1.1 (commit 508197c, record runs/r21_l10_release_1_1.rst) is
+  the last release. It carries four faults at the ports that commit
+  012124f mends (run record of r22 and l11). A release of the current
+  commits needs the clean-clone `make -j2 signoff SIGNOFF_ARGS=--release`
+  of both revisions, about five hours, which has not been run.
 
-What stays open (signoff/pending lists the first):
-- Base utilization, 52.05% at the floorplan and in the utilization
-  script, against 51% within 1.0 point in the frozen outline. The
-  repairs add 12 flops (about 0.04 points), and ABC maps the flat
-  netlist differently: each repair alone moved the figure by 0.07 to 0.25
-  points. The floorplan check and the utilization script report it as
-  PENDING at exactly that figure. Sharing tie cells is no cure at the
-  Liberty fanout limit of eight: of r22's 5,858 reset-pin tie cells (7.26
-  um2 each) at least 733 would stay, taking 2.14 points off, to 49.91%,
-  and of l11's 6,110 at least 764, to 52.00% against the final
-  revision's 52.5% floor. Shared by pairs, both would lie inside their
-  bands (50.83% and 52.95%). These figures are computed from the tie
-  counts of r22's and l11's floorplan databases; no layout was run, and
-  either change needs the flow of both revisions again.
+What stays open:
+- The release above, and with it the final revision's rebuild.
 - Not met: the fix of the tile port path at its cause. Three ways of
   holding the port registers at their pins were tried at placement
-  (trials r20a to r20c, run record of r20 and l09) and dropped. In l11
-  the fourth ECO round buffered no stage, but tile_in_valid is still the
-  final revision's slowest input in its Liberty view (integration notes).
-- The mutant checks pass with the survivors of release 1.1: four that
-  add SRAM enables, reads or output row clocks are caught only by the
-  SRAM activity run, and three control survivors change no port under
-  any input that the specification allows (run record of b02).
-- Hold margin: the worst hold, +0.008 ns (base) and +0.003 ns (final
-  revision) in shift mode at the fast corner on axi_rst_n into the AXI
-  reset synchronizer, is under the flow's 0.03 ns margin, because the ECO
-  rounds' hold step takes shift mode as the functional SDC with test_mode
-  at 1, which waives hold from the reset inputs, while sign-off's shift
-  SDC times them.
-- Weaknesses: the port_clock stage repeats the hold, legalization and
-  reroute steps of the spare_clock stage (a shared file would change the
-  inputs of every ECO stage, and so both builds); the rounds' useful skew does not look at the 500 ps that
-  sign-off allows a port register from the mean clock arrival (the
-  final revision's port_clock stage takes it back; the base needed
-  none); the tree stage gives the spare flops a subtree of long leaves,
-  and the rounds' clock split puts a buffer at the centroid of a leaf's
-  slow sinks; a spare clock buffer can stand far from its flop where the
-  rows around the group are full (up to 99.8 um in r20); the first ECO round is not incremental; should a round's locked
+  (trials r20a to r20c, run record of r20 and l09) and dropped; the
+  final revision's tile_in_valid is still its slowest input in its
+  Liberty view (integration notes).
+- The mutant checks pass with seven survivors: four that add SRAM
+  enables, reads or output row clocks are caught only by the SRAM
+  activity run, and three control survivors change no port under any
+  input that the specification allows (run record of b02).
+- Hold margin: the worst hold, +0.016 ns (base, r24s) and +0.003 ns
+  (final revision, l11s) in shift mode at the fast corner on axi_rst_n
+  into the AXI reset synchronizer, is under the flow's 0.03 ns margin,
+  because the ECO rounds' hold step takes shift mode as the functional
+  SDC with test_mode at 1, which waives hold from the reset inputs, while
+  sign-off's shift SDC times them. The base's worst functional hold,
+  +0.018 ns at the fast corner from tile_in_data[41], is under that
+  margin too: the third ECO round kept the pin for its setup slack.
+- Weaknesses: sharing the reset ties at the floorplan made global
+  placement diverge, and the cause was not studied (run r23); a shared
+  tie stands beside its first flop, up to 20 um from the second; the
+  port_clock stage repeats the hold, legalization and reroute steps of
+  the spare_clock stage (a shared file would change the inputs of every
+  ECO stage, and so both builds); the rounds' useful skew does not look
+  at the 500 ps that sign-off allows a port register from the mean clock
+  arrival (the final revision's port_clock stage takes it back; the base
+  needs none); the tree stage gives the spare flops a subtree of long
+  leaves, and the rounds' clock split puts a buffer at the centroid of a
+  leaf's slow sinks; a spare clock buffer can stand far from its flop
+  where the rows around the group are full (up to 99.8 um in r20); the
+  first ECO round is not incremental; should a round's locked
   legalization fail, its fallback moves every cell; the ECO rounds'
   sizing reads the nets it touches on the placement estimate; the flow's
   final report counts as violations the fanout lines it cannot parse
   (sign-off's electrical check passes both revisions).
 
-Release 1.0 stays buildable from its commit: check out 159324c (tag
-release-1.0 where the clone carries it) in a clone beside the locked
-limits and run `make -j2 signoff SIGNOFF_ARGS=--release`, as r19 and l08
-did. Release 1.1 is built the same way from 508197c.
+Releases 1.0 and 1.1 stay buildable from their commits: check out 159324c
+(tag release-1.0 where the clone carries it) or 508197c in a clone
+beside the locked limits and run `make -j2 signoff SIGNOFF_ARGS=--release`,
+as r19 and l08, and r21 and l10, did. scripts/spare_rehearsal.tcl, the
+metal-only rehearsal, ran on r20's routed database at commit afa1216 and
+is outside the build and CI.
 
 The outline is locked (die area goal 2,972,605 um2): die 3,249.60 x
-914.76 um, core 3,240.00 x 907.20 um, aspect 3.55. The 5,858 tie cells on
-the scan flops' reset pins (the kit has no flop without a reset) count in
-the utilization. RTL freeze is declared (specification, section RTL
-freeze), so an RTL change needs a reason from a report, a review or a
-failing test.
+914.76 um, core 3,240.00 x 907.20 um, aspect 3.55. The tie cells on the
+scan flops' reset pins (the kit has no flop without a reset) count in
+the utilization: 3,313 in the base after sharing, 6,110 in the final
+revision. RTL freeze is declared (specification, section RTL freeze), so
+an RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | base: measured | final revision: measured | run |
 | --- | --- | --- | --- |
-| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | func +0.070 ns (met); shift +11.358 ns | func +0.071 ns (met); shift +11.384 ns | r22s, l11s |
-| setup at typical and fast | +1.924, +2.912 ns | +1.901, +2.913 ns | r22s, l11s |
-| hold met at every corner, both modes | met at all six, worst +0.008 ns (shift, fast; +0.030 ns func, fast) | met at all six, worst +0.003 ns (shift, fast; +0.031 ns func, fast) | r22s, l11s |
+| core clock 115 MHz (8.695 ns), setup met at the slow corner, both modes | func +0.055 ns (met); shift +11.282 ns | func +0.071 ns (met); shift +11.384 ns | r24s, l11s |
+| setup at typical and fast | +1.927, +2.906 ns | +1.901, +2.913 ns | r24s, l11s |
+| hold met at every corner, both modes | met at all six, worst +0.016 ns (shift, fast; +0.018 ns func, fast) | met at all six, worst +0.003 ns (shift, fast; +0.031 ns func, fast) | r24s, l11s |
 | frozen outline and pins (final revision) | | frozen check passes (4 of 4) | l11s |
-| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | met | r22s, l11s |
-| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | every group within its share in the slow Liberty view | same; the view has no uncertainty or derates (integration notes) | r22, l11 views (integration notes, section Port budgets against the Liberty view) |
-| slew, capacitance and fanout limits | electrical check passes | electrical check passes | r22s, l11s |
-| clock pin slew at most 150 ps at typical; clocks | clocks check passes (16 of 16; 109.8 ps) | clocks check passes (16 of 16; 114.6 ps) | r22s, l11s |
-| static IR drop 3% per rail | 0.088% VDD, 0.109% VSS; power passes (65.2 mW) | 0.152% VDD, 0.146% VSS; power passes (75.1 mW) | r22s, l11s |
-| DRC, LVS, antennas | DRC (3 of 3 with the kit's extra rules), LVS and antennas pass | DRC (3 of 3 with the extra rules), LVS and antennas pass | r22s, l11s |
-| starting utilization 51%; about 55% for the final revision | 52.05%, 1.05 points over 51% in the frozen outline (pending, above) | 54.23%, within 52.5 to 57.5% | r22, l11, utilization script |
-| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r22 |
-| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 80,590 cells after routing; size passes (57,409 logic cells) | 84,502; size passes (59,897) | r22s, l11s |
-| SRAM clock pins about 0.5 ns ahead of the registers around them | 8 of 8 within 0.3 to 0.7 ns (0.403 to 0.569) | 8 of 8 (0.441 to 0.630) | r22, l11 clock report |
-| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist, spare flops included (1,714 cycles); the broken-chain run fails as it should | 8 of 8 on l11's own layout netlist (1,786 cycles); the broken-chain run fails as it should | r22, l11 scan shift |
-| no control output unknown after reset | pass (RTL), and its two fault runs fail as they should | pass (its own copy of the bench) | four-state, r22 and l11 |
-| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,180 cycles; goals pass (3 of 3) | bench, r22s and l11s |
-| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | bench, gatesim, equiv and rtl pass | r22s, l11s |
-| mutants 85% caught, 70% in control logic | mutants check passes (26 of 30, 17 of 20) | passes (26 of 30, 17 of 20) | r22s, l11s |
-| coverage 90% of lines and branches | passes | passes | r22s, l11s |
-| spare cells for metal-only changes | 640 in 40 groups, every band point within 150.3 um; spare check passes, its fault run fails | the base's spares cell for cell; spare check and comparison pass, fault runs fail | r22, l11 spare check |
+| AXI4-Lite 57.5 MHz, scan shift 25 MHz | timed in func and shift; met | met | r24s, l11s |
+| port budgets (points 3.5 ns, tile port 3.9 ns, guidance 4.7 ns, AXI4-Lite 8.7 ns) | every group within its share in the slow Liberty view (r24) | same (l11); the view has no uncertainty or derates (integration notes) | r24, l11 views (integration notes, section Port budgets against the Liberty view) |
+| slew, capacitance and fanout limits | electrical check passes | electrical check passes | r24s, l11s |
+| clock pin slew at most 150 ps at typical; clocks | clocks check passes (16 of 16; 114.8 ps) | clocks check passes (16 of 16; 114.6 ps) | r24s, l11s |
+| static IR drop 3% per rail | 0.086% VDD, 0.107% VSS; power passes (65.1 mW) | 0.152% VDD, 0.146% VSS; power passes (75.1 mW) | r24s, l11s |
+| DRC, LVS, antennas | DRC (3 of 3 with the kit's extra rules), LVS and antennas pass | DRC (3 of 3 with the extra rules), LVS and antennas pass | r24s, l11s |
+| starting utilization 51%; about 55% for the final revision | 50.99%, within 1.0 point of 51% in the frozen outline | 54.23%, within 52.5 to 57.5% | r24, l11, utilization script |
+| outline long and narrow, about 4:1 | die 3,249.60 x 914.76 um, 3.55:1 | same outline | r24 |
+| about 29,000 cells (58,000 ceiling, 1.5 times that in the netlist) | 77,994 cells after routing; size passes (57,409 logic cells) | 84,502; size passes (59,897) | r24s, l11s |
+| SRAM clock pins about 0.5 ns ahead of the registers around them | 8 of 8 within 0.3 to 0.7 ns (0.408 to 0.645) | 8 of 8 (0.441 to 0.630) | r24, l11 clock report |
+| eight scan chains, one clock each | 8 of 8 shift through on the layout netlist, spare flops included (1,714 cycles); the broken-chain run fails as it should | 8 of 8 on l11's own layout netlist (1,786 cycles); the broken-chain run fails as it should | r24, l11 scan shift |
+| no control output unknown after reset | pass (RTL), and its two fault runs fail as they should | pass (its own copy of the bench) | four-state, CI on 0db649b; l11 |
+| frame time at most 14,375 cycles (8 kHz) | 13,209 cycles | 14,180 cycles; goals pass (3 of 3) | bench, r24s and l11s |
+| testbench, gate-level runs, equivalence | bench, gatesim, equiv and rtl pass | bench, gatesim, equiv and rtl pass | r24s, l11s |
+| mutants 85% caught, 70% in control logic | mutants check passes (26 of 30, 17 of 20) | passes (26 of 30, 17 of 20) | r24s, l11s |
+| coverage 90% of lines and branches | passes | passes | r24s, l11s |
+| spare cells for metal-only changes | 640 in 40 groups, every band point within 150.3 um; spare check passes, its fault run fails | the base's spares cell for cell; spare check and comparison pass, fault runs fail | r24, l11 spare check |
 
 In r09 the lock check had no locked limits beside the clone and compared
 nothing (not applicable); signoff/mosaicker.limits.toml equals the locked
