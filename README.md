@@ -175,6 +175,6 @@ count.
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts and their settings |
 | scripts/ | the floorplan and scan chain check, the spare check and its list generator, the utilization and clock scripts, the port distance report, the four-state, scan shift and SRAM activity simulations, the layout picture, the comparison of two builds, the metal-only rehearsal |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configuration and the locked limits; an open item would stand in signoff/pending, which no item needs now |
 | doc/ | specification, interface, floorplan, integration notes, verification plan, design review |
 | runs/ | the table of runs and the records of the runs that decided something |
